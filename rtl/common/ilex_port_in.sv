@@ -24,7 +24,9 @@ module ilex_port_in #(
   logic [PTR_W-1:0] wr_ptr;
   logic [PTR_W-1:0] rd_ptr;
   logic [CNT_W-1:0] count;
-  logic [CNT_W:0]   demand;
+  logic [CNT_W:0]   held;
+  logic             room_for_one;
+  logic             room_for_two;
   logic             empty;
   logic             pop;
   logic             push;
@@ -52,8 +54,11 @@ module ilex_port_in #(
   assign pop       = out_valid & out_ready;
   assign push      = port_valid & ~(empty & pop);
 
-  // A beat accepted in this cycle lands in the port flops, so ready looks one beat ahead.
-  assign demand = (CNT_W+1)'(count) + (CNT_W+1)'(port_valid) - (CNT_W+1)'(pop) + (CNT_W+1)'(in_valid & in_ready);
+  // A beat accepted in this cycle lands in the port flops, so ready looks one beat ahead. The valid pin arrives
+  // late, so it only picks between two compares made without it.
+  assign held         = (CNT_W+1)'(count) + (CNT_W+1)'(port_valid) - (CNT_W+1)'(pop);
+  assign room_for_one = held < (CNT_W+1)'(DEPTH);
+  assign room_for_two = held < (CNT_W+1)'(DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,7 +67,7 @@ module ilex_port_in #(
       rd_ptr   <= '0;
       count    <= '0;
     end else begin
-      in_ready <= accept_en & (demand < (CNT_W+1)'(DEPTH));
+      in_ready <= accept_en & ((in_valid & in_ready) ? room_for_two : room_for_one);
       if (push) begin
         wr_ptr <= (wr_ptr == PTR_W'(DEPTH - 1)) ? '0 : wr_ptr + 1'b1;
       end
