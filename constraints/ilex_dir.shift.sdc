@@ -1,0 +1,65 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan enable is held high, so every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so they take 10%. They are visible only when the slice is timed flat.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
+if {[llength $typical_only]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" {hreq_* hrsp_* snp_*}]
+
+set clk_arrival [at_mean_arrival clk]
+set pclk_arrival [at_mean_arrival pclk]
+
+# CORE CLOCK PORTS
+# Chain 42 holds the top's pclk flops and goes with APB. Every other chain is clocked by clk.
+set core_in [get_ports -filter "direction == input" {hreq_* hrsp_* snp_* m2s_* s2m_* scan_en}]
+set core_out [get_ports -filter "direction == output" {hreq_* hrsp_* snp_* m2s_* s2m_*}]
+for {set chain 0} {$chain < 42} {incr chain} {
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$clk_arrival -max 5000 $core_in
+set_input_delay {*}$clk_arrival -min 0 $core_in
+set_output_delay {*}$clk_arrival -max 5000 $core_out
+set_output_delay {*}$clk_arrival -min 0 $core_out
+
+# APB AND THE PCLK SCAN CHAIN
+set apb_in [concat [get_ports -filter "direction == input" apb_*] [get_ports {scan_in[42]}]]
+set apb_out [concat [get_ports -filter "direction == output" apb_*] [get_ports {scan_out[42]}]]
+set_input_delay {*}$pclk_arrival -max 5000 $apb_in
+set_input_delay {*}$pclk_arrival -min 0 $apb_in
+set_output_delay {*}$pclk_arrival -max 5000 $apb_out
+set_output_delay {*}$pclk_arrival -min 0 $apb_out
+
+# CROSSINGS BETWEEN PCLK AND CLK
+# Chains never cross between the clocks, and the functional crossings keep the bound of the functional mode.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# RESETS
+# Both resets are asynchronous at their pins and reach only the first stage of their own reset synchronizer.
+set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
