@@ -80,7 +80,8 @@ Host read response (out, ``hrsp_``)
      - Tag and group of the request.
    * - ``hrsp_status``
      - 2
-     - 0 shared (the device sent Cmp-S), 1 exclusive (Cmp-E), 2 rejected.
+     - 0 shared, 1 exclusive (a RdOwn that the device completed with Cmp-E), 2 rejected. A RdShared is answered shared
+       even when the device sends Cmp-E.
    * - ``hrsp_data``
      - 512
      - The line from the device's DRS. Zero for a rejected read.
@@ -140,12 +141,16 @@ Directory behaviour
 The slice hashes a line address to a bank (``bank = addr[1:0] ^ addr[11:10] ^ addr[21:20] ^ addr[31:30]``), a set
 (``addr[9:2]``) and a tag (``addr[39:10]``). Each bank has 256 sets of eight ways.
 
-Host reads. Every accepted read that is not rejected leaves as one MemRd. The bank records the group in the directory when
-it sends the MemRd. The entry's state becomes A for RdOwn, or when it was A, and S otherwise. A bank has at most one MemRd
-out for a line: a second read of that line waits in the slice until the first has returned its response, and reads of one
-line leave in the order in which they were accepted. A read of a line that is not in the directory, to a set with no free
-way, first evicts a way: every group that the way names is sent SnpInv, dirty data is written back, and the read then
-proceeds. Reads are limited only by tracker entries, 4 x ``TRACKER_DEPTH`` in the slice.
+Host reads. Every accepted read that is not rejected leaves as one MemRd. The bank records the group in the directory
+when it sends the MemRd. The entry's state becomes A for RdOwn, or when it was A, and S otherwise. A bank has at most
+one MemRd out for a line: a second read of that line waits in the slice until the first has returned its response and
+has every BIConflictAck that it awaits, and reads of one line leave in the order in which they were accepted. A read of
+a line that is not in the directory, to a set with no free way, first evicts a way: every group that the way names is
+sent SnpInv, dirty data is written back, and the read then proceeds. A read of a line that other groups hold first
+recalls it from them when they conflict with it: a RdOwn sends SnpInv to every other group that the directory names, and
+a RdShared sends SnpInv to the other groups while the state is A. Dirty data is written back, and the read's MemRd
+follows the last response and any writeback Cmp. Reads are limited only by tracker entries, 4 x ``TRACKER_DEPTH`` in the
+slice.
 
 BISnps. Every BISnp is answered with exactly one BIRsp, whatever the window. Outcomes, by the directory's state for the
 line:
@@ -192,15 +197,18 @@ BIRsp valid at the pins at most 10 cycles after the edge that transferred the BI
 
 ECC. Each directory entry carries SEC-DED. A lookup that finds a single error corrects it, writes the corrected entry back
 and costs one extra slot. A double error makes the way poisoned: it is never allocated again until a core reset, and a
-BISnp that misses the other ways of that set snoops all 24 groups with the opcode of state A.
+BISnp that misses the other ways of that set snoops all 24 groups with the opcode of state A. A read that misses the other
+ways of such a set is recorded as held by every group in state A, so it recalls the line from the other 23 groups first.
+When one lookup finds errors in several ways, ``ECC_LOG`` shows a double error ahead of a single one, and then the highest
+way. When two banks log an error in the same cycle, ``ECC_LOG`` keeps the lower bank.
 
 Registers
 ---------
 
 APB3, 32 bits, ``paddr`` of 12 bits, word aligned. Registers marked core are held in the ``clk`` domain. A read of one takes
 the value across the clocks while ``pready`` is low, and a write of a configuration register completes only when the core
-has taken the whole configuration. While the core is in reset, such an access completes with ``pslverr`` and changes
-nothing. An unmapped address also gives ``pslverr``.
+has taken the whole configuration. While the core is in reset or clearing its directory, such an access completes with
+``pslverr`` and changes nothing. An unmapped address also gives ``pslverr``.
 
 .. list-table::
    :header-rows: 1
