@@ -1,0 +1,13 @@
+# FOUR-STATE RESET CHECK
+POPPY ?= poppy
+XCHECK_SEED ?= 1
+XCHECK_THREADS ?= 3
+
+# A copy of the checkout named here is run on its RTL alone.
+XCHECK_RTL_ROOT ?= $(ILEX_ROOT)
+
+.PHONY: xcheck
+xcheck:
+	@XCHECK_WORK=$(ILEX_ROOT)/build/xcheck/run XCHECK_BUILD=$(ILEX_ROOT)/build XCHECK_RTL_ROOT=$(XCHECK_RTL_ROOT) \
+	XCHECK_SEED=$(XCHECK_SEED) XCHECK_THREADS=$(XCHECK_THREADS) XCHECK_POPPY=$(POPPY) XCHECK_FLOW_HOME=$(FLOW_HOME) \
+	bash $(ILEX_ROOT)/tools/xcheck/xcheck.sh
