@@ -208,7 +208,7 @@ Registers
 APB3, 32 bits, ``paddr`` of 12 bits, word aligned. Registers marked core are held in the ``clk`` domain. A read of one takes
 the value across the clocks while ``pready`` is low, and a write of a configuration register completes only when the core
 has taken the whole configuration. While the core is in reset or clearing its directory, such an access completes with
-``pslverr`` and changes nothing. An unmapped address also gives ``pslverr``.
+``pslverr`` and changes nothing. An unmapped address, or one whose bits 1 and 0 are not both zero, also gives ``pslverr``.
 
 .. list-table::
    :header-rows: 1

@@ -57,6 +57,7 @@ module apb_regs
   logic                   penable_q;
   logic                   pwrite_q;
   logic [9:0]             word_q;
+  logic                   misaligned_q;
   logic [31:0]            pwdata_q;
   logic                   ack_sync;
   logic                   ready_sync;
@@ -99,6 +100,7 @@ module apb_regs
   always_ff @(posedge pclk) begin
     pwrite_q <= apb_pwrite;
     word_q   <= apb_paddr[11:2];
+    misaligned_q <= |apb_paddr[1:0];
     pwdata_q <= apb_pwdata;
   end
 
@@ -127,7 +129,7 @@ module apb_regs
                     | (word_q == WIN_LIM_LO) | (word_q == WIN_LIM_HI) | (word_q == INJECT);
   assign is_local   = is_config | (word_q == CMD);
   assign is_counter = (word_q >= 10'h010) & (word_q <= 10'h017);
-  assign mapped     = is_local | (word_q == STATUS) | (word_q == ECC_LOG) | is_counter;
+  assign mapped     = ~misaligned_q & (is_local | (word_q == STATUS) | (word_q == ECC_LOG) | is_counter);
 
   // Reads of the APB copy and of CMD are answered here. Everything else reaches the core.
   assign core_op         = pwrite_q ? (is_local | (word_q == ECC_LOG)) : ~is_local;
