@@ -179,8 +179,9 @@ and, where it concerns the directory's behaviour, into the reference model.
 Found after the reviews
 -----------------------
 
-The message model carries two rules that the plan lacks (M1, M2), and writing the reference model showed a third fault
-(M3). All three change the architecture, so they are listed here with the same columns.
+The message model carries two rules that the plan lacks (M1, M2), writing the reference model showed a third fault
+(M3), and the pipeline model found a fourth (P1). All four change the architecture, so they are listed here with the same
+columns.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,12 @@ The message model carries two rules that the plan lacks (M1, M2), and writing th
        the recall rule snoops the other groups before the MemRd.
      - reference model self-test, and testbench ``ecc`` with a read of a line in the poisoned set
      - reference model passes, testbench not run yet
+   * - P1
+     - A replayed read of X sends its MemRd into the only free way on the edge that matches a read of Y in the same set.
+       The read port's mask of ways with a read in flight was taken before that edge, so Y evicts X's way while X's read
+       is in flight, and a later BISnpInv for X gets BIRspI while its reader holds it.
+     - high
+     - The one-entry compare also covers a replayed read that sends its MemRd on the match edge.
+     - pipeline model (``pipeline_set``), and a testbench case of a replayed read and a read of another line of a full
+       set on back-to-back slots
+     - pipeline model passes, testbench not run yet

@@ -126,7 +126,9 @@ Normal operation:
 - Match, the cycle before arbitration. The tracker compares two candidates against every valid entry on its two match
   ports and registers the match vectors. The read port takes a replayed read ahead of the host-read queue head, and the
   BISnp port takes a replayed BISnp ahead of the BISnp queue head. The read port also compares the set field, which
-  gives the mask of ways that have a read in flight. A one-entry compare covers the entry allocated on the same edge.
+  gives the mask of ways that have a read in flight. A one-entry compare covers the entry allocated on the same edge,
+  and also a replayed read that sends its MemRd on that edge, whose way the mask would otherwise miss (found by the
+  pipeline model, rule P1).
 - Arbitration. The completion queue wins, then replays, then host reads and BISnps in turn. A BISnp whose registered
   match shows a read with its MemRd out is parked in that entry, and its BIConflict is queued. Parking takes no
   directory slot, so the slot still serves a host read and is not counted as an operation. The chosen operation drives
@@ -162,8 +164,18 @@ Protocol rules
 --------------
 
 The rules below are checked by the message model and the pipeline model (Ilex-DIR protocol model), and each
-counterexample they find becomes a test. The message model passes at both of its sizes (runs ``messages_line`` and
-``messages_set``), and the pipeline model has no result yet.
+counterexample they find becomes a test. Both models pass at both of their sizes (runs ``messages_line``,
+``messages_set``, ``pipeline_line`` and ``pipeline_set``), and each rule turned off gives its counterexample. The
+choices that the models had to make are part of this specification (Ilex-DIR protocol model, Decisions). The main ones:
+
+- A tracker entry keeps one flag for an outstanding BIConflictAck, which every park sets and the ack clears, so an entry
+  can send more than one BIConflict in its life.
+- An early-conflict BISnp with no targets left after the requesting group is left out is answered BIRspI at once, and
+  the kept group keeps the state that its read set.
+- A BISnp that meets a read whose Cmp has arrived is held in that read's entry without a BIConflict and replays at its
+  retirement. A park decision takes the Cmp bit as it stood at the start of the arbitration cycle.
+- A new read waits on any valid entry of its line, and a replayed read only on one with its MemRd out.
+- A read or BISnp that needs a job while the bank has no free job slot waits for the next completion update.
 
 Reads
 ~~~~~
