@@ -1,0 +1,144 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Slack is at SS in the ``func`` mode unless the record says
+otherwise, and figures that rest on a partition abstract or on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``ilex_dir_synth_1``
+     - top
+     - synthesis
+     - -1245 (bank abstract), -47 (top alone)
+     - -172548
+     -
+     -
+     -
+     - 5,395 (26,912 cells)
+   * - ``ilex_dir_place_1``
+     - top
+     - clock tree and repair
+     - -150
+     - -28620
+     - -215
+     -
+     -
+     - 8,760 cells, 174,818 core
+   * - ``ilex_dir_floorplan_check``
+     - top
+     - floorplan check on a turned bank
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ilex_bank_synth_1``
+     - bank
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,083 (47,696 cells)
+   * - ``ilex_bank_place_1``
+     - bank
+     - placement, no setup repair
+     - -168.5
+     - -117,095
+     -
+     -
+     -
+     - 14,697
+   * - ``ilex_bank_place_2``
+     - bank
+     - placement
+     - -56.6
+     - -8,553
+     -
+     -
+     -
+     - 14,729
+   * - ``ilex_bank_place_3``
+     - bank
+     - placement
+     - 4.7
+     - 0
+     -
+     -
+     -
+     - 14,799 with macros (58,614 cells)
+   * - ``ilex_bank_cts_1``
+     - bank
+     - clock tree and repair
+     - -77.8
+     - -40,867
+     -
+     -
+     -
+     -
+   * - ``ilex_bank_cts_2``
+     - bank
+     - clock tree and repair
+     - -43.5
+     - -9,999
+     - 10.0
+     -
+     -
+     - 9,168 without macros (58,739 cells)
+   * - ``ilex_snoop_synth_1``
+     - snoop
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,803 (20,539 cells)
+   * - ``ilex_snoop_place_1``
+     - snoop
+     - placement, no setup repair
+     - 53.0
+     - 0
+     -
+     -
+     -
+     - 7,843
+   * - ``ilex_snoop_place_2``
+     - snoop
+     - placement
+     - 75.4
+     - 0
+     -
+     -
+     -
+     - 7,881 with macros (25,361 cells)
+   * - ``ilex_snoop_cts_1``
+     - snoop
+     - clock tree and repair
+     - 16.8
+     - 0
+     - -42.5
+     -
+     -
+     -
+   * - ``ilex_snoop_cts_2``
+     - snoop
+     - clock tree and repair
+     - 43.6
+     - 0
+     - 7.5
+     -
+     -
+     - 5,031 without macros (26,826 cells)
