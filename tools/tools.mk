@@ -99,3 +99,4 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include $(ILEX_ROOT)/tools/top.mk
 include $(ILEX_ROOT)/tools/eqcheck.mk
 include $(ILEX_ROOT)/tools/xcheck.mk
+include $(ILEX_ROOT)/tools/checks.mk
