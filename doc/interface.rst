@@ -95,6 +95,8 @@ One beat goes to every group named in ``snp_req_target``.
 
 Snoop response (in, ``snp_rsp_``): ``snp_rsp_valid``, ``snp_rsp_ready``, ``snp_rsp_id`` (6), ``snp_rsp_group`` (5),
 ``snp_rsp_dirty`` (1) and ``snp_rsp_data`` (512, read only when dirty). Each targeted group returns exactly one response.
+A response is dropped without effect when its id names no snoop in progress, or when its group was not targeted by that
+snoop or has already answered it.
 After SnpInv the group holds nothing. After SnpData it holds the line shared at most. After SnpCur it keeps its state, and
 a modified line becomes clean. A group returns dirty data only for a line that it had modified.
 

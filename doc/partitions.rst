@@ -81,7 +81,7 @@ high while no way of any set is in state S, A or T.
 Snoop engine (``ilex_snoop``)
 -----------------------------
 
-Scan: ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``. The engine holds the top's ``snp_req_`` and ``snp_rsp_`` ports
+Scan: ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``. The engine holds the top's ``snp_req_`` and ``snp_rsp_`` ports
 itself, with their port flops at its east edge.
 
 .. list-table::
@@ -120,6 +120,10 @@ itself, with their port flops at its east edge.
      - out
      - ``st_busy``
      - none
+   * - Directory ready
+     - in
+     - ``dir_ready``, high once every bank has cleared its directory, from a flop in the top
+     - none; ``snp_rsp_ready`` stays low while it is low
 
 A BISnp job ends with its BIRsp and its completion update, sent together once every response has arrived and any
 writeback has its Cmp. An eviction job ends with its completion update alone.

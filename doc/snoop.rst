@@ -2,7 +2,7 @@ Snoop engine
 ============
 
 The snoop engine (``ilex_snoop``) runs up to 64 jobs at once. A job comes from a bank with a line address, a target
-vector of host groups and its kind. The engine sends one multicast ``snp_req_`` beat for it, counts one response from
+vector of host groups and its kind. The engine sends one multicast ``snp_req_`` beat for it, takes one response from
 each targeted group, and keeps a dirty line in its buffer. It writes that line back as an RwD and waits for the Cmp.
 It then ends the job with a completion update to the bank, together with a BIRsp when the job came from a BISnp. The
 ports are those of the Snoop engine section in the partition notes, and the codes are those of ``ilex_pkg``.
@@ -20,7 +20,7 @@ Units
    * - ``snoop_issue``
      - Round-robin choice among jobs waiting to snoop, the ``snp_req_`` port (``ilex_port_out``)
    * - ``snoop_collect``
-     - The ``snp_rsp_`` port (``ilex_port_in``), a response counter and dirty flag per job, buffer writes
+     - The ``snp_rsp_`` port (``ilex_port_in``), the groups still due and a dirty flag per job, buffer writes
    * - ``dirty_buffer``
      - Two ``ilex_sram_64x256``, the low and high half-line at the job id, shared by writes and reads
    * - ``writeback``
@@ -36,7 +36,8 @@ Job life cycle
 Each entry holds one flop per phase, and a free entry has none set. A job moves through the phases below. Every event
 belongs to exactly one phase, so an event never has to be checked against the phase before it is applied.
 Assertions in ``snoop_table`` flag a job written into a busy entry, a last response for a job that is not collecting,
-and a Cmp for a job that is not waiting for one.
+and a Cmp for a job that is not waiting for one. They judge only after the engine's first reset, because from a random
+start the engine runs for a few cycles before the synchronized reset reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -90,16 +91,16 @@ Table fields
    * - phase (issue, collect, writeback, Cmp wait, done)
      - 5
      - the three choices, ``st_busy``
-   * - responses outstanding, in ``snoop_collect``
-     - 5
-     - the last-response test
+   * - groups still due, in ``snoop_collect``
+     - 24
+     - the pending check and the last-response test
    * - dirty, in ``snoop_collect``
      - 1
      - the choice between writeback and done
 
 The fields are written in the cycle after the job reaches its port flops, and each entry's fields sit behind one
 clock gate enabled by its write. The bank that owns a slot is the only writer of that entry, so the four job ports
-never compete for an entry. The response count is loaded with the number of targets when the entry is written.
+never compete for an entry. The groups still due are loaded with the targets when the entry is written.
 
 Pipeline
 --------
@@ -124,8 +125,8 @@ table is read.
      - ``snp_req_valid`` high
    * - Response
      - ``ilex_port_in`` port flop
-     - popped, dirty half-lines written into the SRAMs, id held
-     - counter decremented, last response found, phase set
+     - popped, pending check, group's bit cleared, dirty half-lines written into the SRAMs, id held
+     - last response found when no bit is left, phase set
    * - Writeback
      - choice, credit taken
      - SRAM read
@@ -183,6 +184,29 @@ example) as that kind. ``er_valid`` and
 ``cu_valid`` rise in the same cycle for a BISnp job. Dirty data from any response is written back before the job ends,
 whatever the opcode.
 
+Responses
+---------
+
+Each job keeps a vector of the targeted groups that have not answered yet, loaded from the targets when the entry is
+written. A response is pending when its job is in the collect phase and the bit of its group is set. The response
+clears that bit as it leaves the port FIFO, and in the next cycle the job's collection ends if no bit is left.
+
+A response that is not pending is dropped without effect. It writes nothing into the buffer, changes neither the
+vector nor the dirty flag, and ends no job. This covers a group that was not targeted or has already answered, a group
+code of 24 or more, and an id whose job is free or in any phase other than collect.
+
+The check has to be made before the buffer write, so it reads the 64 vectors in the cycle that the response leaves
+the FIFO. The id and group come from the port flops or the FIFO entry, each is decoded to one-hot, and the 64 x 24
+selection is an AND-OR tree in front of the SRAM enables. This is the engine's latest path after synthesis, with about
+100 ps to spare by the layout estimate. Only the result of the check is registered for the last-response test. The
+clear does not wait for the check, since clearing a bit that is already clear changes nothing, and a dropped dirty
+response still waits for the SRAM port like a pending one. This keeps the check off the port's ready and the FIFO
+pointers.
+
+Note that the collect phase begins when the snoop is chosen, two cycles or more before its beat is offered at the pins.
+A response from a targeted group that arrives in that window is taken. A group cannot answer a snoop that it has not
+received, so only a faulty host can send one.
+
 Flow control
 ------------
 
@@ -195,12 +219,14 @@ Flow control
   once it is made. An eviction never waits for a BIRsp credit.
 - The buffer SRAMs have one port. A writeback read has priority, and a dirty response then waits one cycle in the
   response FIFO, which back-pressures ``snp_rsp_`` only when it fills.
+- ``snp_rsp_ready`` stays low while ``dir_ready`` is low. The top drives ``dir_ready`` from a flop that rises once every
+  bank has cleared its directory after a core reset.
 
 Decisions
 ---------
 
-- Responses are counted, not matched by group, because every targeted group answers exactly once. ``snp_rsp_group``
-  is not taken in.
+- Responses are matched by group, not counted, so that a stray or repeated response can neither end a job early nor
+  overwrite its dirty line. The vectors take 1,536 flops, where 5-bit counters took 320.
 - The writeback starts after the last response, so a second dirty response for a job simply overwrites the first in
   the buffer and one RwD is sent.
 - The arbiter gives the four banks turns, and each bank's 16 jobs turns within the bank. The two levels decide in
@@ -208,11 +234,12 @@ Decisions
 - The completion's presence is cleared through each entry's read select when the snoop was SnpInv, so the 24
   presence bits never wait for the opcode read.
 - Clock gates (``ilex_clock_gate``, test enable on ``scan_en``) cover the job port flops, each entry's fields, each
-  response counter and the ``wb_``, ``er_`` and ``cu_`` data flops. Only the counter gates drive flops with a reset,
-  and their enables include the reset. The other gated flops hold data and have none.
-- Control flops have a synchronous reset on ``rst_n``. After reset every entry is free, ``snp_rsp_ready`` rises and
-  both credit counters are full.
-- ``scan_out`` is tied to 0 until the chains are stitched.
+  job's vector of groups still due, each dirty flag and the ``wb_``, ``er_`` and ``cu_`` data flops. Only the
+  dirty-flag gates drive flops with a reset, and their enables include the reset. The other gated flops hold data and
+  have none. A vector is read only while its job collects, and it is loaded before that.
+- Control flops have a synchronous reset on ``rst_n``. After reset every entry is free and both credit counters are
+  full.
+- The engine has six scan chains (``scan_in[5:0]``), and ``scan_out`` is tied to 0 until they are stitched.
 
 Known limits
 ------------
@@ -222,4 +249,7 @@ Known limits
 - After SnpInv the update carries presence 0. Where a BISnp was ordered before a read and snooped the requesting group
   that held the line before its read, that group keeps its presence bit, and the bank must keep it when it applies the
   update.
-- A response with a wrong id or group is not detected. It will end a job early or leave one waiting.
+- A response with a wrong id that names another collecting job, from a group still due for it, is taken for that job.
+  It can end that job early and leaves the right one waiting.
+- Synthesis gives 9,837 flops, which six chains of at most 1,500 cannot hold. A seventh chain is needed before the
+  chains are stitched.

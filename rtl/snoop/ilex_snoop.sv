@@ -4,11 +4,12 @@ module ilex_snoop
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              dir_ready,
 
   // SCAN
   input  logic                              scan_en,
-  input  logic [4:0]                        scan_in,
-  output logic [4:0]                        scan_out,
+  input  logic [5:0]                        scan_in,
+  output logic [5:0]                        scan_out,
 
   // SNOOP JOBS, ONE PORT A BANK
   input  logic [BANKS-1:0]                  sj_valid,
@@ -64,6 +65,7 @@ module ilex_snoop
   logic [JOBS-1:0]          alloc;
   logic [BANKS*GROUPS-1:0]  alloc_targets;
   logic [JOBS-1:0]          issue_pending;
+  logic [JOBS-1:0]          collecting;
   logic [JOBS-1:0]          issue_grant;
   logic [JOB_W-1:0]         issue_id;
   logic [LINE_ADDR_W-1:0]   issue_addr;
@@ -117,6 +119,7 @@ module ilex_snoop
     .cmp_id        (cmp_id),
     .done_grant    (done_grant),
     .issue_pending (issue_pending),
+    .collecting    (collecting),
     .wb_pending    (wb_pending),
     .done_pending  (done_pending),
     .evict         (evict),
@@ -157,13 +160,16 @@ module ilex_snoop
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .dir_ready     (dir_ready),
     .snp_rsp_valid (snp_rsp_valid),
     .snp_rsp_ready (snp_rsp_ready),
     .snp_rsp_id    (snp_rsp_id),
+    .snp_rsp_group (snp_rsp_group),
     .snp_rsp_dirty (snp_rsp_dirty),
     .snp_rsp_data  (snp_rsp_data),
     .alloc         (alloc),
     .alloc_targets (alloc_targets),
+    .collecting    (collecting),
     .write_valid   (write_valid),
     .write_ready   (write_ready),
     .write_id      (write_id),

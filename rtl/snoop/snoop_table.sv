@@ -15,7 +15,7 @@ module snoop_table
   input  logic [BANKS*LINE_ADDR_W-1:0]      sj_addr,
   input  logic [BANKS*GROUPS-1:0]           sj_targets,
 
-  // ALLOCATION, TO THE RESPONSE COUNTERS
+  // ALLOCATION, TO THE RESPONSE COLLECTION
   output logic [JOBS-1:0]                   alloc,
   output logic [BANKS*GROUPS-1:0]           alloc_targets,
 
@@ -30,6 +30,7 @@ module snoop_table
 
   // REQUESTS
   output logic [JOBS-1:0]                   issue_pending,
+  output logic [JOBS-1:0]                   collecting,
   output logic [JOBS-1:0]                   wb_pending,
   output logic [JOBS-1:0]                   done_pending,
   output logic [JOBS-1:0]                   evict,
@@ -81,6 +82,7 @@ module snoop_table
   logic [JOBS-1:0]        issue_select;
   logic [JOBS-1:0]        wb_select;
   logic [JOBS-1:0]        presence_select;
+  logic                   checks_on;
 
   // JOB PORT FLOPS
   always_ff @(posedge clk) begin
@@ -188,16 +190,32 @@ module snoop_table
     end
 
     assign issue_pending[j] = issue_q;
+    assign collecting[j]    = collect_q;
     assign wb_pending[j]    = writeback_q;
     assign done_pending[j]  = done_q;
     assign evict[j]         = kind_q;
     assign busy[j]          = issue_q | collect_q | writeback_q | cmp_wait_q | done_q;
 
     // PROTOCOL CHECKS
-    a_alloc_free   : assert property (@(posedge clk) disable iff (!rst_n) alloc[j] |-> !busy[j]);
-    a_last_collect : assert property (@(posedge clk) disable iff (!rst_n) (dirty_done[j] | clean_done[j]) |-> collect_q);
-    a_cmp_waiting  : assert property (@(posedge clk) disable iff (!rst_n) cmp_hit |-> cmp_wait_q);
+    a_alloc_free   : assert property (@(posedge clk) disable iff (!checks_on) alloc[j] |-> !busy[j]);
+    a_last_collect : assert property (@(posedge clk) disable iff (!checks_on) (dirty_done[j] | clean_done[j]) |-> collect_q);
+    a_cmp_waiting  : assert property (@(posedge clk) disable iff (!checks_on) cmp_hit |-> cmp_wait_q);
   end
+
+  // CHECK ENABLE
+  // From a random start the engine runs for a few cycles before the synchronized reset reaches it, so the checks
+  // wait for the first reset. The flag feeds only the assertions and leaves no cell after synthesis.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n & reset_seen;
 
   // READ PORTS
   // One-hot selects and AND-OR trees. The completion's presence is cleared through its select, so the 24 bits do
