@@ -5,6 +5,9 @@ create_clock -name clk -period 952 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # MODE
 # Scan enable is held low in operation. The chains are timed in the shift mode.
@@ -57,10 +60,11 @@ set_output_delay {*}$clk_arrival -max 340 $cxl_out
 set_output_delay {*}$clk_arrival -min 0 $cxl_out
 
 # SCAN PORTS
-# Chains 0 to 36 belong to the partitions and 37 to 41 to the top's clk flops. Chain 42 holds the top's pclk flops.
+# The partitions' chains come first and the top's clk chains next. The last chain holds the top's pclk flops.
+set pclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set scan_clk_in [get_ports scan_en]
 set scan_clk_out {}
-for {set chain 0} {$chain < 42} {incr chain} {
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
   lappend scan_clk_in [get_ports "scan_in\[$chain\]"]
   lappend scan_clk_out [get_ports "scan_out\[$chain\]"]
 }
@@ -70,8 +74,8 @@ set_output_delay {*}$clk_arrival -max 476 $scan_clk_out
 set_output_delay {*}$clk_arrival -min 0 $scan_clk_out
 
 # APB AND THE PCLK SCAN CHAIN
-set apb_in [concat [get_ports -filter "direction == input" apb_*] [get_ports {scan_in[42]}]]
-set apb_out [concat [get_ports -filter "direction == output" apb_*] [get_ports {scan_out[42]}]]
+set apb_in [concat [get_ports -filter "direction == input" apb_*] [get_ports "scan_in\[$pclk_chain\]"]]
+set apb_out [concat [get_ports -filter "direction == output" apb_*] [get_ports "scan_out\[$pclk_chain\]"]]
 set_input_delay {*}$pclk_arrival -max 5000 $apb_in
 set_input_delay {*}$pclk_arrival -min 0 $apb_in
 set_output_delay {*}$pclk_arrival -max 5000 $apb_out

@@ -32,10 +32,11 @@ set clk_arrival [at_mean_arrival clk]
 set pclk_arrival [at_mean_arrival pclk]
 
 # CORE CLOCK PORTS
-# Chain 42 holds the top's pclk flops and goes with APB. Every other chain is clocked by clk.
+# The last chain holds the top's pclk flops and goes with APB. Every other chain is clocked by clk.
+set pclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_in [get_ports -filter "direction == input" {hreq_* hrsp_* snp_* m2s_* s2m_* scan_en}]
 set core_out [get_ports -filter "direction == output" {hreq_* hrsp_* snp_* m2s_* s2m_*}]
-for {set chain 0} {$chain < 42} {incr chain} {
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]
   lappend core_out [get_ports "scan_out\[$chain\]"]
 }
@@ -45,8 +46,8 @@ set_output_delay {*}$clk_arrival -max 5000 $core_out
 set_output_delay {*}$clk_arrival -min 0 $core_out
 
 # APB AND THE PCLK SCAN CHAIN
-set apb_in [concat [get_ports -filter "direction == input" apb_*] [get_ports {scan_in[42]}]]
-set apb_out [concat [get_ports -filter "direction == output" apb_*] [get_ports {scan_out[42]}]]
+set apb_in [concat [get_ports -filter "direction == input" apb_*] [get_ports "scan_in\[$pclk_chain\]"]]
+set apb_out [concat [get_ports -filter "direction == output" apb_*] [get_ports "scan_out\[$pclk_chain\]"]]
 set_input_delay {*}$pclk_arrival -max 5000 $apb_in
 set_input_delay {*}$pclk_arrival -min 0 $apb_in
 set_output_delay {*}$pclk_arrival -max 5000 $apb_out

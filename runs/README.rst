@@ -34,6 +34,69 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      -
      - 8,760 cells, 174,818 core
+   * - ``ilex_dir_place_2``
+     - top
+     - clock tree and repair
+     - -12.1
+     - -152
+     - 10.0
+     -
+     -
+     - 8,090 (45,880 cells)
+   * - ``ilex_dir_place_3``
+     - top
+     - clock tree and repair
+     - 12.0
+     - 0
+     - 10.0
+     -
+     -
+     - 8,169 (45,641 cells)
+   * - ``ilex_dir_place_4``
+     - top
+     - clock tree and repair, 65 slew misses
+     - 2.3
+     - 0
+     - 9.7
+     -
+     -
+     - 7,916 (41,754 cells)
+   * - ``ilex_dir_place_5``
+     - top
+     - clock tree and repair, 47 slew misses
+     - 5.4
+     - 0
+     - 7.2
+     -
+     -
+     - 7,933 (42,403 cells)
+   * - ``ilex_dir_place_6``
+     - top
+     - clock tree and repair, flat timing, 47 slew misses
+     - 10.9
+     - 0
+     - 7.5
+     -
+     -
+     - 7,937 (43,022 cells)
+   * - ``ilex_dir_place_7``
+     - top
+     - trial, not kept
+     - -9.3
+     - -262
+     - 10.1
+     -
+     -
+     - 8,080 (42,911 cells)
+   * - ``ilex_dir_place_8``
+     - top
+     - clock tree and repair, flat timing
+     - -3.2
+     - -12.8
+     - 2.9
+     -
+     -
+     - 7,905 (41,729 cells)
    * - ``ilex_dir_floorplan_check``
      - top
      - floorplan check on a turned bank

@@ -41,10 +41,12 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
-# Rows stop 5 um short of a partition on either side, so the channels keep no rows, and 1.08 um above and below.
-export MACRO_ROWS_HALO_X = 5
+# Rows stop 1.08 um short of a partition on every side. The channels keep their rows, with a tap at each end, for
+# buffers only: strip.tcl lays soft blockages over them.
+export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 5 1.08
+export PRE_TAPCELL_TCL = $(ILEX_FLOW)/west_column.tcl
 
 # POWER GRID
 export PDN_TCL = $(ILEX_FLOW)/pdn.tcl
@@ -52,9 +54,12 @@ export PDN_TCL = $(ILEX_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(ILEX_FLOW)/strip.tcl
+export POST_GLOBAL_PLACE_TCL = $(ILEX_FLOW)/scan_stitch.tcl
 
 # CLOCK TREE AND REPAIR
-export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 24 -max_skew 60 -repair_clock_nets
+# The partitions' clock pins carry their own insertion delay in their views, and the tree is balanced to it,
+# so that the top's flops sit at the partitions' registers.
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_size 24 -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ILEX_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -37,8 +37,9 @@ if {[llength $other_pins]} {
   puts "Pins outside every interface go south: $other_pins"
 }
 
-# WEST: CXL.MEM
-set_io_pin_constraint -pin_names $cxl_pins -region left:*
+# WEST: CXL.MEM BESIDE THE STRIP
+lassign [edges_of [lindex $banks 0] $dbu] - bank_y0 - -
+set_io_pin_constraint -pin_names $cxl_pins -region left:0-[format %.3f [expr {$bank_y0 - 1.0}]]
 
 # EAST: HOST AT THE STRIP END, SNOOPS BESIDE THE SNOOP ENGINE
 lassign [edges_of [lindex $snoop 0] $dbu] snoop_x0 snoop_y0 snoop_x1 snoop_y1
@@ -51,9 +52,37 @@ lassign [edges_of [lindex $banks 1] $dbu] channel_x1 - - -
 set_io_pin_constraint -pin_names $apb_pins \
   -region top:[format %.3f [expr {$channel_x0 + 1.0}]]-[format %.3f [expr {$channel_x1 - 1.0}]]
 
-# SOUTH: CLOCK AT THE CENTRE, RESETS AND SCAN
+# SOUTH: PARTITION CHAINS UNDER THEIR PARTITIONS
+# A partition's chain passes straight from its pins to the top's, so its scan ports stand under it, not at
+# the centre, where the chains of the west banks would cross half the strip against half the cycle.
+set partition_scan_pins {}
+foreach inst $row {
+  set under {}
+  foreach name [ports_matching $block {scan_in* scan_out*}] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        lappend under $name
+      }
+    }
+  }
+  if {[llength $under] == 0} continue
+  lassign [edges_of $inst $dbu] x0 - x1 -
+  set_io_pin_constraint -pin_names $under \
+    -region bottom:[format %.3f [expr {$x0 + 1.0}]]-[format %.3f [expr {$x1 - 1.0}]]
+  lappend partition_scan_pins {*}$under
+}
+
+# SOUTH: CLOCK AT THE CENTRE, RESETS, SCAN ENABLE AND THE TOP'S OWN CHAINS
+set centre_pins {}
+foreach name [concat $south_pins $other_pins] {
+  if {$name ni $partition_scan_pins} {
+    lappend centre_pins $name
+  }
+}
 set centre_um [expr {$width_um / 2.0}]
 set_io_pin_constraint -pin_names $clock_pins \
   -region bottom:[format %.3f [expr {$centre_um - 1.0}]]-[format %.3f [expr {$centre_um + 1.0}]]
-set_io_pin_constraint -pin_names [concat $south_pins $other_pins] \
+set_io_pin_constraint -pin_names $centre_pins \
   -region bottom:[format %.3f [expr {$centre_um - 60.0}]]-[format %.3f [expr {$centre_um + 60.0}]]

@@ -1,3 +1,8 @@
+# SCAN CHAINS IN LEAF ORDER
+source $::env(ILEX_FLOW)/scan_order.tcl
+
+source $::env(ILEX_FLOW)/bank_clocks.tcl
+
 # PORT BUDGETS ON THE TREE
 # The SDC is read again once the tree stands, so that port delays count from the mean arrival at the
 # registers. The flow has unset SDC_FILE by this step.
@@ -6,7 +11,16 @@ read_sdc $::env(ILEX_FLOW)/flow.sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+repair_timing_helper -setup
+
+# Setup repair leaves some long nets over the slew limits (the partitions' inputs among them).
+repair_design_helper
+repair_timing_helper -setup
+
+# The HB delay cells pad hold with fewer cells than BUFx2. They are freed for the hold repair alone.
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67*]
 detailed_placement
 estimate_parasitics -placement
 report_tns

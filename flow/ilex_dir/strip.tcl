@@ -9,3 +9,44 @@ foreach inst [$block getInsts] {
   set column [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$die xMax] [$die yMax]]
   $column setSoft
 }
+
+# CHANNELS BETWEEN PARTITIONS
+# The channels hold buffers and wires only. The APB pins stand over the first one, and without rows there the
+# first buffer of each APB input sat 208 um down at the strip, beyond what the pin's driver can carry.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
+set partition_boxes [lsort -integer -index 0 $partition_boxes]
+foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 end] {
+  set channel [odb::dbBlockage_create $block [lindex $left 2] [lindex $left 1] [lindex $right 0] [$die yMax]]
+  $channel setSoft
+}
+
+# HOST PORT REGISTERS AT THE EAST END OF THE STRIP
+# The hreq_ and hrsp_ registers are kept within 45 um of the east edge, below the row. Left free, the placer
+# drew the request port flops 270 um west toward the banks, and the 620 ps budgets then went on buffers.
+set dbu [$block getDbUnitsPerMicron]
+set row_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set host_region [odb::dbRegion_create $block host_port_registers]
+odb::dbBox_create $host_region [expr {[$die xMax] - round(45.0 * $dbu)}] [$die yMin] [$die xMax] \
+  [expr {$row_bottom - round(1.08 * $dbu)}]
+set host_group [odb::dbGroup_create $host_region host_port_registers]
+set host_registers 0
+foreach inst [$block getInsts] {
+  if {[string match {u_host_port.u_port.*} [$inst getName]] ||
+      [string match {u_host_port.check_*} [$inst getName]] ||
+      [string match {u_drs_path.u_rsp_port.*} [$inst getName]]} {
+    $host_group addInst $inst
+    incr host_registers
+  }
+}
+puts "Host port registers kept at the east end: $host_registers"
