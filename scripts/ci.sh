@@ -1,0 +1,72 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "--- $name: FAIL"
+  fi
+}
+
+# FUNCTION
+# The bench, its mutants and the four-state run need only the sources, so they run beside the layout.
+function_checks() {
+  step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top
+  step function_bank signoff run signoff/ilex_bank.toml --only lock,design --out build/signoff/ci_function_bank
+  step function_snoop signoff run signoff/ilex_snoop.toml --only lock,design --out build/signoff/ci_function_snoop
+  step reference_model python3 model/ilex_ref.py --self-test
+  step four_state make xcheck
+  echo "$passed $failed $failures" > build/ci_function.result
+}
+
+mkdir -p build
+rm -f build/ci_function.result
+function_checks > build/ci_function.log 2>&1 &
+function_pid=$!
+
+# PARTITIONS
+step place_partitions make -j 2 place-ilex_bank place-ilex_snoop
+for level in ilex_bank ilex_snoop; do
+  step "early_$level" make "early-$level"
+  step "equivalence_$level" make "equiv-$level"
+  step "floorplan_$level" python3 scripts/check_floorplan.py "$level" "build/$level/$level.placed.def"
+done
+
+# TOP
+step place_top make place-ilex_dir
+step early_top make early-ilex_dir
+step equivalence_top make equiv-ilex_dir
+step floorplan_top make floorplan-check-ilex_dir
+
+# SLACK
+step slack python3 scripts/slack_gate.py \
+  ilex_bank=build/ilex_bank/placed_report.log \
+  ilex_snoop=build/ilex_snoop/placed_report.log \
+  ilex_dir=build/ilex_dir/placed_report.log
+
+wait "$function_pid"
+cat build/ci_function.log
+if read -r function_passed function_failed function_failures < build/ci_function.result; then
+  passed=$((passed + function_passed))
+  failed=$((failed + function_failed))
+  failures="$failures $function_failures"
+else
+  failed=$((failed + 1))
+  failures="$failures function_checks"
+fi
+
+[ -n "${failures// /}" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
