@@ -87,13 +87,15 @@
       "+test=conflicts",
       "+test=full_set",
       "+test=ecc",
-      "+test=core_reset +seed=3 +verilator+rand+reset+2",
+      "+test=core_reset",
       "+test=apb_reset_window",
-      "+test=resets +seed=4 +verilator+rand+reset+2",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
+      "+test=apb_regs",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ilex_ref.py",

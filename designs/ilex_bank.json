@@ -72,7 +72,8 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ilex_ref.py",

@@ -1,0 +1,194 @@
+Ilex-DIR testbench
+==================
+
+The testbench ``ilex_tb`` checks the slice at its pins and registers against the interface notes (Ilex-DIR interface)
+and the specification (Ilex-DIR specification). It was written from those documents alone. It places the design once as
+``dut``, drives every input, reaches into nothing inside it and writes no files, so the same bench runs on RTL and on
+netlists. One plusarg, ``+test=NAME``, picks the run, and ``+seed=N`` seeds the bench's own random generator.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/ilex_tb.sv``
+     - Top: clocks, resets, the design, the models, the reset and handshake checks, the watchdog and the tests.
+   * - ``tb/ilex_tb_pkg.sv``
+     - State shared by the models: reads, BISnps, host caches, device memory, logs, knobs and the random generator.
+   * - ``tb/ilex_tb_host.sv``
+     - The 24 host caching-agent groups on ``hreq_``, ``hrsp_``, ``snp_req_`` and ``snp_rsp_``.
+   * - ``tb/ilex_tb_device.sv``
+     - The CXL.mem device on ``m2s_req_``, ``m2s_rwd_``, ``m2s_birsp_``, ``s2m_bisnp_``, ``s2m_ndr_`` and ``s2m_drs_``.
+   * - ``tb/ilex_tb_apb.sv``
+     - APB3 master on ``pclk``.
+   * - ``tb/ilex_tb_channel.sv``
+     - Valid/ready rule checker, one per output channel.
+   * - ``tb/files.f``
+     - File list for the simulator, RTL first.
+
+``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 10 ns with a start phase drawn from the seed, so it has no
+fixed relation to ``clk``. Every model decides on the rising edge and drives on the falling edge, so no flop behind any
+clock buffer of a netlist can see an input move on its own edge. ``scan_en`` and ``scan_in`` are held at 0.
+
+Host groups
+~~~~~~~~~~~
+
+Each group keeps I, S, E or M per line. The host as a whole issues RdShared and RdOwn reads (RdOwn of a held S line is
+an upgrade), writes fresh data into lines it holds E or M, and silently drops clean lines. A group never asks for what
+it already holds. Conflicts between groups are left to the slice, which must recall the line first. A snoop takes effect
+when its beat arrives, and the group answers later without waiting for its own read:
+
+- SnpInv drops the line and returns dirty data from M.
+- SnpData keeps S at most and returns dirty data from M.
+- SnpCur keeps the state, and M becomes E with the dirty data returned.
+
+The host delivers an ``hrsp_`` beat before a ``snp_req_`` beat of the same edge, which keeps the integration rule of the
+interface notes. ``hrsp_ready`` and ``snp_req_ready`` are drawn at random per cycle.
+
+Device
+~~~~~~
+
+The device keeps a sparse memory of lines (an unwritten line holds a pattern of its address) and its own record of the
+state it granted to the host. A MemRd waits a random time and is then served: its data is taken and its Cmp and DRS are
+scheduled with independent random delays, so either may come first. A RdShared is completed with Cmp-E one time in
+five when the device records the host as holding nothing. While a BISnp of a line is outstanding, the device serves no MemRd of that line, as a CXL device must. A
+BIConflict is answered with BIConflictAck behind any Cmp already queued for the read. For a read served but without its
+Cmp, the device either queues the Cmp first (the read is ordered before the BISnp) or sends the ack first and holds the
+Cmp until the BIRsp (the read is ordered after). An RwD is written and answered with Cmp after a random delay. The
+device issues BISnps of every opcode to lines it granted and to random lines. Its ready outputs are drawn at random per
+cycle, toggled every cycle, or held low for long stretches, as each run asks.
+
+What is checked
+---------------
+
+Every message is checked as it crosses the pins:
+
+- Reads. Every accepted read gets exactly one ``hrsp_`` beat with its tag and group. It is rejected, with zero data and
+  no MemRd, exactly when the window (as the core holds it), the group or the enable says so. The bench's copy of the
+  core's configuration takes the whole configuration at every completed configuration write and is cleared by a core
+  reset, also one that meets a write. A read accepted while a configuration write is in flight may go either way. A served read has had exactly one MemRd, with MetaValue A for
+  RdOwn and S for RdShared, is answered only after the device sent both its Cmp and its DRS, returns the DRS data, and
+  is exclusive only for a RdOwn completed with Cmp-E.
+- Order of reads. A MemRd comes only after every earlier read of its line has its ``hrsp_`` beat and its
+  BIConflictAcks, and only after the line's dirty data and its Cmp have reached the device. Its tag names the bank of
+  its address and is not reused while the device still owes it a Cmp, a DRS or an ack, nor before its response.
+- Recall. At a MemRd and at every grant, no other group holds the line E or M, and for RdOwn no other group holds it at
+  all.
+- BISnps. Exactly one BIRsp per BISnp, in arrival order per line. BISnpInv gets BIRspI and BISnpData never BIRspE.
+  Directed phases also check the exact outcome of the directory state. A BIConflict names a read of its line, and a
+  read never gets more BIConflicts than there were BISnps of its line that it could meet. A BIConflict may arrive
+  after the device has completed the read, and is answered then too.
+- Coherence at every BIRsp. After BIRspI no group holds the line, and no read ordered before the BISnp still has its
+  response to come. After BIRspS no group holds it E or M, and no exclusive grant ordered before the BISnp is still to
+  come. A read is ordered before the BISnp when the device queued its Cmp ahead of the BIConflictAck, or without one.
+- Completion before BIRsp. The snoop job that answers the BISnp, and every job of the line whose ``snp_req_`` beat came
+  before the BISnp, has all its responses, its dirty data written back and the RwD's Cmp sent. A snoop is taken as the
+  BISnp's own job when its opcode is the one the BISnp calls for; any other is an eviction or recall. A job begun after
+  the BISnp came in may still run when its BIRsp leaves, because the BIRsp can be decided before the job starts.
+- Snoops. A target vector is never empty, an id is not reused while its responses are due, SnpCur and SnpData come only
+  for an outstanding BISnpCur or BISnpData of the line, and an eviction never snoops a line that has a read with its
+  MemRd out. Every RwD carries the dirty data of a response of its line, and its tag is not reused before its Cmp.
+- Handshakes. On every output channel a beat that waits for ready keeps valid high and its fields unchanged, and no
+  valid beat carries unknown bits. No input ready and no output valid is seen from five edges after ``rst_n`` falls until
+  256 edges after it rises. ``hreq_ready`` and ``s2m_bisnp_ready`` must then rise within 64 more cycles, and
+  ``s2m_ndr_ready`` stays high from then on.
+- Registers. Reset values, read-back, ``pslverr`` on unmapped offsets and on core registers during a core reset, the
+  window bit of ``STATUS``, ``ECC_LOG`` and ``ECC_COUNTn``.
+- End of every run. All requests are answered (drain), the window is disabled, the directory is flushed and ``STATUS``
+  shows idle. Every host cache must then be empty and every dirty line written back, because a core reset after this
+  sequence is allowed to lose nothing.
+
+A core reset drops every read, BISnp and device message that the bench has outstanding, and empties the host caches.
+This stands for the reset of the device's link and the invalidation by software that the specification asks for after
+a core reset with the idle bit clear. Any later message for an old tag then fails its check.
+
+The directed phases turn the findings of the design review (Ilex-DIR design review) and the counterexamples of the
+protocol model (Ilex-DIR protocol model) into tests, and their checks carry the same names (O1 to O4, L1 to L4, R1 to
+R6, M1, M2 and P1).
+
+A run fails with a ``BENCH FAIL`` line that names the check. A watchdog ends a run that passes its cycle limit or sees
+no transfer for 4,000 cycles with work outstanding.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``+test=workload``
+     - Sustained mix of reads, upgrades, recalls, evictions, BISnps of all kinds and conflicts on every bank. Prints
+       ``FIGURE ops_per_cycle``.
+   * - ``+test=bisnp_latency``
+     - One BISnp miss of each opcode in each bank on an idle slice. Prints ``FIGURE bisnp_miss_latency_cycles``.
+   * - ``+test=conflicts``
+     - Cmp before and after BIConflictAck with the DRS later than both, a BISnp during a long ``hrsp_`` stall before
+       and after the Cmp and between the Cmp and the DRS, DRS ahead of Cmp under tag reuse, an ack later than the
+       response, a BISnp replayed behind a second read, a recall whose completion releases a RdOwn and a BISnpData of
+       its line together, an upgrade from S against an early BISnpInv and BISnpCur, a recall from a group holding E, M
+       and S, a RdShared completed with Cmp-E, and a read that meets a retiring entry in each of ten cycles.
+   * - ``+test=full_set``
+     - A full set with reads in flight to seven and then all eight ways, a replayed read that sends its MemRd in each
+       of six cycles around the match of a read of another line of its full set, and an eviction-heavy stream in bank
+       0 while reads to the other banks must keep flowing at 0.5 a cycle or more.
+   * - ``+test=ecc``
+     - Single errors injected in each way of a full set, then a miss and a hit in the set, with the miss latency and
+       ``ECC_LOG``. A double error, the all-group snoop of the lost line, and reads into the poisoned set.
+   * - ``+test=core_reset``
+     - Core reset alone, at its minimum length, after the flush and idle bit with dirty lines in the hosts and then
+       BISnps to those lines, and in mid-traffic with the idle bit clear. Requests are held at the ports so they go in
+       on the first ready edge.
+   * - ``+test=apb_reset_window``
+     - APB reset alone in mid-traffic, then the window moved away from held lines, disabled and restored, with BISnps to
+       held lines throughout.
+   * - ``+test=resets``
+     - Both resets at their minimum length from a random start state, then the APB reset, the core reset and both
+       together in each ``pclk`` cycle of a configuration write, with a register access in the first cycle after each.
+   * - ``+test=backpressure``
+     - Ready toggled every cycle on all five output channels, then random ready with every output held off 180 cycles
+       in every 500.
+   * - ``+test=random +seed=N``
+     - Random knobs per seed: load, RdOwn share, dirty rate, pool size, bad groups, ack-first share, device delays and
+       ready rates, with long stalls on even seeds.
+
+The ``resets`` run is given ``+verilator+rand+reset+2`` and a seed so that the design starts from a random state. The
+four-state simulator starts it from unknown values instead. The bench is built with a time unit of 1 ns and a precision
+of 1 ps, and ``+trace_from=N +trace_to=M`` prints every transfer between those cycles.
+
+Operation count
+~~~~~~~~~~~~~~~
+
+The workload follows the specification's sustained throughput section. It offers a read on every cycle (half RdOwn) and
+a BISnp on about half of them (equal shares of the three opcodes, a quarter to lines the device granted), with the
+lines drawn from 32 sets of each bank so that misses evict. The window starts 2,000 cycles after the traffic and lasts
+20,000 cycles (``+window=N`` shortens it for debugging). The run prints how often ``hreq_`` and ``s2m_bisnp_`` were
+offered and taken, the snoop jobs and the share of dirty answers, so the mix behind a figure can be seen. Most snoop
+jobs are recalls, because half the reads are RdOwn and many go to lines that other groups hold.
+
+The bench reads ``OPS0`` to ``OPS3`` at the start and end of the window and divides each bank's difference by the
+``clk`` cycles between the midpoints of its two register reads. The sum over the banks is the figure.
+
+The bench cannot see a bank's arbitration, so its own count is a lower bound built from what crosses the pins: one
+operation for every served read, one for every BISnp (a parked BISnp still replays once), and one completion update for
+every snoop job (one ``snp_req_`` beat each). Replays of waiting reads and BISnps cannot be told from the pins. The run
+therefore checks, over the whole traffic phase from idle to drained, that the counters moved at least as far as this
+count and at most three times as far. The upper bound is ours, not the specification's: it would catch a counter that
+counts every cycle or every retry loop, not a bank that replays a little more than expected. The specification's check
+of 16 operations a bank needs a count at each bank's arbitration, which the pins do not show.
+
+Not checked
+-----------
+
+- Exact replay counts, which way a line lands in, and the specification's agreement within 16 operations a bank.
+- The directory state behind a BISnp in the random runs, beyond what coherence, the opcode rules and the snoop opcodes
+  imply. The exact outcome is checked only in directed phases.
+- Response order across lines. The slice answers reads in DRS order once each Cmp is in, so a read can wait behind the
+  DRS of another line whose Cmp is late. The interface allows any order, so the full-set phases time a read by its
+  MemRd, not by its response.
+- A double and a single error found by one lookup (only two single errors are combined), and a flush while reads are
+  still being accepted.
+- Scan shift, which has its own simulation.

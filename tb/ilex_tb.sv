@@ -1,0 +1,1700 @@
+module ilex_tb;
+
+  import ilex_pkg::*;
+  import ilex_tb_pkg::*;
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] REG_CTRL       = 12'h000;
+  localparam logic [11:0] REG_CMD        = 12'h004;
+  localparam logic [11:0] REG_BASE_LOW   = 12'h008;
+  localparam logic [11:0] REG_BASE_HIGH  = 12'h00C;
+  localparam logic [11:0] REG_LIMIT_LOW  = 12'h010;
+  localparam logic [11:0] REG_LIMIT_HIGH = 12'h014;
+  localparam logic [11:0] REG_INJECT     = 12'h018;
+  localparam logic [11:0] REG_STATUS     = 12'h020;
+  localparam logic [11:0] REG_ECC_LOG    = 12'h024;
+  localparam logic [11:0] REG_OPS        = 12'h040;
+  localparam logic [11:0] REG_ECC_COUNT  = 12'h050;
+
+  // RESET TIMING
+  localparam int RESET_ACT_EDGES = 5;     // edges after rst_n falls before the ports must be quiet
+  localparam int CLEAR_EDGES     = 256;   // directory clear after rst_n rises
+  localparam int CLEAR_MARGIN    = 64;
+  localparam int CORE_RESET_MIN  = 8;
+  localparam int APB_RESET_MIN   = 4;
+
+  // CLOCKS AND RESETS
+  real   period_ns     = 0.952;
+  real   pclk_phase_ns = 0.0;
+  logic  clk           = 0;
+  logic  pclk          = 0;
+  logic  rst_n         = 0;
+  logic  presetn       = 0;
+  string test          = "workload";
+  int    seed          = 1;
+  longint max_cycles   = 200000;
+
+  // PORTS
+  logic                   hreq_valid;
+  logic                   hreq_ready;
+  logic                   hreq_opcode;
+  logic [LINE_ADDR_W-1:0] hreq_addr;
+  logic [HOST_TAG_W-1:0]  hreq_tag;
+  logic [GROUP_W-1:0]     hreq_group;
+  logic                   hrsp_valid;
+  logic                   hrsp_ready;
+  logic [HOST_TAG_W-1:0]  hrsp_tag;
+  logic [GROUP_W-1:0]     hrsp_group;
+  logic [1:0]             hrsp_status;
+  logic [DATA_W-1:0]      hrsp_data;
+  logic                   snp_req_valid;
+  logic                   snp_req_ready;
+  logic [LINE_ADDR_W-1:0] snp_req_addr;
+  logic [GROUPS-1:0]      snp_req_target;
+  logic [1:0]             snp_req_opcode;
+  logic [JOB_W-1:0]       snp_req_id;
+  logic                   snp_rsp_valid;
+  logic                   snp_rsp_ready;
+  logic [JOB_W-1:0]       snp_rsp_id;
+  logic [GROUP_W-1:0]     snp_rsp_group;
+  logic                   snp_rsp_dirty;
+  logic [DATA_W-1:0]      snp_rsp_data;
+  logic                   m2s_req_valid;
+  logic                   m2s_req_ready;
+  logic                   m2s_req_opcode;
+  logic                   m2s_req_meta;
+  logic [LINE_ADDR_W-1:0] m2s_req_addr;
+  logic [MEM_TAG_W-1:0]   m2s_req_tag;
+  logic                   m2s_rwd_valid;
+  logic                   m2s_rwd_ready;
+  logic [LINE_ADDR_W-1:0] m2s_rwd_addr;
+  logic [JOB_W-1:0]       m2s_rwd_tag;
+  logic [DATA_W-1:0]      m2s_rwd_data;
+  logic                   m2s_birsp_valid;
+  logic                   m2s_birsp_ready;
+  logic [1:0]             m2s_birsp_opcode;
+  logic [BISNP_TAG_W-1:0] m2s_birsp_tag;
+  logic                   s2m_bisnp_valid;
+  logic                   s2m_bisnp_ready;
+  logic [1:0]             s2m_bisnp_opcode;
+  logic [LINE_ADDR_W-1:0] s2m_bisnp_addr;
+  logic [BISNP_TAG_W-1:0] s2m_bisnp_tag;
+  logic                   s2m_ndr_valid;
+  logic                   s2m_ndr_ready;
+  logic [1:0]             s2m_ndr_opcode;
+  logic [MEM_TAG_W-1:0]   s2m_ndr_tag;
+  logic                   s2m_drs_valid;
+  logic                   s2m_drs_ready;
+  logic [MEM_TAG_W-1:0]   s2m_drs_tag;
+  logic [DATA_W-1:0]      s2m_drs_data;
+  logic                   apb_psel;
+  logic                   apb_penable;
+  logic                   apb_pwrite;
+  logic [11:0]            apb_paddr;
+  logic [31:0]            apb_pwdata;
+  logic [31:0]            apb_prdata;
+  logic                   apb_pready;
+  logic                   apb_pslverr;
+
+  // DESIGN
+  ilex_dir dut (
+    .clk              (clk),
+    .pclk             (pclk),
+    .rst_n            (rst_n),
+    .presetn          (presetn),
+    .scan_en          (1'b0),
+    .scan_in          ('0),
+    .scan_out         (),
+    .hreq_valid       (hreq_valid),
+    .hreq_ready       (hreq_ready),
+    .hreq_opcode      (hreq_opcode),
+    .hreq_addr        (hreq_addr),
+    .hreq_tag         (hreq_tag),
+    .hreq_group       (hreq_group),
+    .hrsp_valid       (hrsp_valid),
+    .hrsp_ready       (hrsp_ready),
+    .hrsp_tag         (hrsp_tag),
+    .hrsp_group       (hrsp_group),
+    .hrsp_status      (hrsp_status),
+    .hrsp_data        (hrsp_data),
+    .snp_req_valid    (snp_req_valid),
+    .snp_req_ready    (snp_req_ready),
+    .snp_req_addr     (snp_req_addr),
+    .snp_req_target   (snp_req_target),
+    .snp_req_opcode   (snp_req_opcode),
+    .snp_req_id       (snp_req_id),
+    .snp_rsp_valid    (snp_rsp_valid),
+    .snp_rsp_ready    (snp_rsp_ready),
+    .snp_rsp_id       (snp_rsp_id),
+    .snp_rsp_group    (snp_rsp_group),
+    .snp_rsp_dirty    (snp_rsp_dirty),
+    .snp_rsp_data     (snp_rsp_data),
+    .m2s_req_valid    (m2s_req_valid),
+    .m2s_req_ready    (m2s_req_ready),
+    .m2s_req_opcode   (m2s_req_opcode),
+    .m2s_req_meta     (m2s_req_meta),
+    .m2s_req_addr     (m2s_req_addr),
+    .m2s_req_tag      (m2s_req_tag),
+    .m2s_rwd_valid    (m2s_rwd_valid),
+    .m2s_rwd_ready    (m2s_rwd_ready),
+    .m2s_rwd_addr     (m2s_rwd_addr),
+    .m2s_rwd_tag      (m2s_rwd_tag),
+    .m2s_rwd_data     (m2s_rwd_data),
+    .m2s_birsp_valid  (m2s_birsp_valid),
+    .m2s_birsp_ready  (m2s_birsp_ready),
+    .m2s_birsp_opcode (m2s_birsp_opcode),
+    .m2s_birsp_tag    (m2s_birsp_tag),
+    .s2m_bisnp_valid  (s2m_bisnp_valid),
+    .s2m_bisnp_ready  (s2m_bisnp_ready),
+    .s2m_bisnp_opcode (s2m_bisnp_opcode),
+    .s2m_bisnp_addr   (s2m_bisnp_addr),
+    .s2m_bisnp_tag    (s2m_bisnp_tag),
+    .s2m_ndr_valid    (s2m_ndr_valid),
+    .s2m_ndr_ready    (s2m_ndr_ready),
+    .s2m_ndr_opcode   (s2m_ndr_opcode),
+    .s2m_ndr_tag      (s2m_ndr_tag),
+    .s2m_drs_valid    (s2m_drs_valid),
+    .s2m_drs_ready    (s2m_drs_ready),
+    .s2m_drs_tag      (s2m_drs_tag),
+    .s2m_drs_data     (s2m_drs_data),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr)
+  );
+
+  // MODELS
+  ilex_tb_host u_host (
+    .clk            (clk),
+    .hreq_valid     (hreq_valid),
+    .hreq_ready     (hreq_ready),
+    .hreq_opcode    (hreq_opcode),
+    .hreq_addr      (hreq_addr),
+    .hreq_tag       (hreq_tag),
+    .hreq_group     (hreq_group),
+    .hrsp_valid     (hrsp_valid),
+    .hrsp_ready     (hrsp_ready),
+    .hrsp_tag       (hrsp_tag),
+    .hrsp_group     (hrsp_group),
+    .hrsp_status    (hrsp_status),
+    .hrsp_data      (hrsp_data),
+    .snp_req_valid  (snp_req_valid),
+    .snp_req_ready  (snp_req_ready),
+    .snp_req_addr   (snp_req_addr),
+    .snp_req_target (snp_req_target),
+    .snp_req_opcode (snp_req_opcode),
+    .snp_req_id     (snp_req_id),
+    .snp_rsp_valid  (snp_rsp_valid),
+    .snp_rsp_ready  (snp_rsp_ready),
+    .snp_rsp_id     (snp_rsp_id),
+    .snp_rsp_group  (snp_rsp_group),
+    .snp_rsp_dirty  (snp_rsp_dirty),
+    .snp_rsp_data   (snp_rsp_data)
+  );
+
+  ilex_tb_device u_device (
+    .clk              (clk),
+    .m2s_req_valid    (m2s_req_valid),
+    .m2s_req_ready    (m2s_req_ready),
+    .m2s_req_opcode   (m2s_req_opcode),
+    .m2s_req_meta     (m2s_req_meta),
+    .m2s_req_addr     (m2s_req_addr),
+    .m2s_req_tag      (m2s_req_tag),
+    .m2s_rwd_valid    (m2s_rwd_valid),
+    .m2s_rwd_ready    (m2s_rwd_ready),
+    .m2s_rwd_addr     (m2s_rwd_addr),
+    .m2s_rwd_tag      (m2s_rwd_tag),
+    .m2s_rwd_data     (m2s_rwd_data),
+    .m2s_birsp_valid  (m2s_birsp_valid),
+    .m2s_birsp_ready  (m2s_birsp_ready),
+    .m2s_birsp_opcode (m2s_birsp_opcode),
+    .m2s_birsp_tag    (m2s_birsp_tag),
+    .s2m_bisnp_valid  (s2m_bisnp_valid),
+    .s2m_bisnp_ready  (s2m_bisnp_ready),
+    .s2m_bisnp_opcode (s2m_bisnp_opcode),
+    .s2m_bisnp_addr   (s2m_bisnp_addr),
+    .s2m_bisnp_tag    (s2m_bisnp_tag),
+    .s2m_ndr_valid    (s2m_ndr_valid),
+    .s2m_ndr_ready    (s2m_ndr_ready),
+    .s2m_ndr_opcode   (s2m_ndr_opcode),
+    .s2m_ndr_tag      (s2m_ndr_tag),
+    .s2m_drs_valid    (s2m_drs_valid),
+    .s2m_drs_ready    (s2m_drs_ready),
+    .s2m_drs_tag      (s2m_drs_tag),
+    .s2m_drs_data     (s2m_drs_data)
+  );
+
+  ilex_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // HANDSHAKE CHECKS ON THE OUTPUT CHANNELS
+  ilex_tb_channel #(.W(HOST_TAG_W + GROUP_W + 2 + DATA_W), .NAME("hrsp")) u_check_hrsp (
+    .clk (clk), .valid (hrsp_valid), .ready (hrsp_ready), .fields ({hrsp_tag, hrsp_group, hrsp_status, hrsp_data}));
+  ilex_tb_channel #(.W(LINE_ADDR_W + GROUPS + 2 + JOB_W), .NAME("snp_req")) u_check_snp_req (
+    .clk (clk), .valid (snp_req_valid), .ready (snp_req_ready),
+    .fields ({snp_req_addr, snp_req_target, snp_req_opcode, snp_req_id}));
+  ilex_tb_channel #(.W(2 + LINE_ADDR_W + MEM_TAG_W), .NAME("m2s_req")) u_check_m2s_req (
+    .clk (clk), .valid (m2s_req_valid), .ready (m2s_req_ready),
+    .fields ({m2s_req_opcode, m2s_req_meta, m2s_req_addr, m2s_req_tag}));
+  ilex_tb_channel #(.W(LINE_ADDR_W + JOB_W + DATA_W), .NAME("m2s_rwd")) u_check_m2s_rwd (
+    .clk (clk), .valid (m2s_rwd_valid), .ready (m2s_rwd_ready), .fields ({m2s_rwd_addr, m2s_rwd_tag, m2s_rwd_data}));
+  ilex_tb_channel #(.W(2 + BISNP_TAG_W), .NAME("m2s_birsp")) u_check_m2s_birsp (
+    .clk (clk), .valid (m2s_birsp_valid), .ready (m2s_birsp_ready), .fields ({m2s_birsp_opcode, m2s_birsp_tag}));
+
+  // CLOCK GENERATION
+  int name_hash = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    // The test name enters the seed, so every run gets its own pclk phase.
+    for (int i = 0; i < test.len(); i++) name_hash = name_hash * 31 + int'(test[i]);
+    seed_random(seed ^ name_hash);
+    pclk_phase_ns = real'(pick(10000)) / 1000.0;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(pclk_phase_ns);
+        forever #5.0 pclk = ~pclk;
+      end
+    join_none
+  end
+
+  always @(negedge clk) cycle++;
+
+  // RESET WINDOWS
+  int  low_edges      = 0;
+  int  open_edges     = 0;       // rising edges since rst_n last rose
+  bit  released       = 0;
+  bit  ports_open     = 0;
+  bit  quiet_failed   = 0;
+  bit  ndr_failed     = 0;
+
+  function automatic void quiet(string name, logic value, bit input_ready);
+    if (value !== 1'b0 && !quiet_failed) begin
+      quiet_failed = 1;
+      fail("reset", $sformatf("%s %s during %s", name, input_ready ? "ready" : "valid",
+                              rst_n ? "the directory clear" : "the core reset"));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      low_edges++;
+      open_edges = 0;
+    end else begin
+      low_edges = 0;
+      open_edges++;
+    end
+    if ((!rst_n && low_edges > RESET_ACT_EDGES) || (rst_n && released && open_edges <= CLEAR_EDGES)) begin
+      quiet("hreq", hreq_ready, 1);
+      quiet("snp_rsp", snp_rsp_ready, 1);
+      quiet("s2m_bisnp", s2m_bisnp_ready, 1);
+      quiet("s2m_ndr", s2m_ndr_ready, 1);
+      quiet("s2m_drs", s2m_drs_ready, 1);
+      quiet("hrsp", hrsp_valid, 0);
+      quiet("snp_req", snp_req_valid, 0);
+      quiet("m2s_req", m2s_req_valid, 0);
+      quiet("m2s_rwd", m2s_rwd_valid, 0);
+      quiet("m2s_birsp", m2s_birsp_valid, 0);
+    end
+    if (rst_n && released && !ports_open) begin
+      if (hreq_ready === 1'b1 && s2m_bisnp_ready === 1'b1) begin
+        ports_open = 1;
+      end else if (open_edges == CLEAR_EDGES + CLEAR_MARGIN) begin
+        fail("reset", $sformatf("hreq_ready and s2m_bisnp_ready not both high %0d cycles after rst_n rose", open_edges));
+      end
+    end
+    if (rst_n && ports_open && s2m_ndr_ready !== 1'b1 && !ndr_failed) begin
+      ndr_failed = 1;
+      fail("s2m_ndr", "s2m_ndr_ready low outside reset");
+    end
+  end
+
+  task automatic assert_core_reset();
+    rst_n        = 0;
+    core_live    = 0;
+    core_resets++;
+    core_enable  = 0;
+    core_base    = 0;
+    core_limit   = 0;
+    ports_open   = 0;
+    quiet_failed = 0;
+    forget_traffic();
+  endtask
+
+  task automatic release_core_reset();
+    rst_n      = 1;
+    released   = 1;
+    core_live  = 1;
+    open_edges = 0;
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn        = 0;
+    apb_ctrl       = 0;
+    apb_base_low   = 0;
+    apb_base_high  = 0;
+    apb_limit_low  = 0;
+    apb_limit_high = 0;
+    apb_inject     = 0;
+  endtask
+
+  // Asserted and released at random points between edges, held for exactly length rising edges.
+  task automatic core_reset(int length);
+    #(real'(1 + pick(900)) * period_ns / 1000.0);
+    if (tracing()) $display("trace %0d core reset", cycle);
+    assert_core_reset();
+    repeat (length) @(posedge clk);
+    #(real'(1 + pick(900)) * period_ns / 1000.0);
+    release_core_reset();
+  endtask
+
+  task automatic apb_reset(int length);
+    #(real'(1 + pick(9000)) / 1000.0);
+    if (tracing()) $display("trace %0d APB reset", cycle);
+    assert_apb_reset();
+    repeat (length) @(posedge pclk);
+    #(real'(1 + pick(9000)) / 1000.0);
+    presetn = 1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ports_open();
+    int waited;
+    waited = 0;
+    while (!ports_open && waited < CLEAR_EDGES + 2 * CLEAR_MARGIN) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(2);
+  endtask
+
+  // PORT LOAD DURING A MEASUREMENT
+  bit     measuring     = 0;
+  longint load_cycles   = 0;
+  longint hreq_offered  = 0;
+  longint hreq_taken    = 0;
+  longint bisnp_offered = 0;
+  longint bisnp_taken   = 0;
+
+  always @(posedge clk) begin
+    if (measuring) begin
+      load_cycles++;
+      if (hreq_valid) hreq_offered++;
+      if (hreq_valid && hreq_ready === 1'b1) hreq_taken++;
+      if (s2m_bisnp_valid) bisnp_offered++;
+      if (s2m_bisnp_valid && s2m_bisnp_ready === 1'b1) bisnp_taken++;
+    end
+  end
+
+  // KNOWN INPUTS
+  // The four-state simulator must see no unknown bit driven by the bench itself.
+  bit input_unknown = 0;
+
+  always @(posedge clk) begin
+    if (!input_unknown && $isunknown({rst_n, presetn, hreq_valid, hreq_opcode, hreq_addr, hreq_tag, hreq_group, hrsp_ready,
+                                      snp_req_ready, snp_rsp_valid, snp_rsp_id, snp_rsp_group, snp_rsp_dirty, snp_rsp_data,
+                                      m2s_req_ready, m2s_rwd_ready, m2s_birsp_ready, s2m_bisnp_valid, s2m_bisnp_opcode,
+                                      s2m_bisnp_addr, s2m_bisnp_tag, s2m_ndr_valid, s2m_ndr_opcode, s2m_ndr_tag,
+                                      s2m_drs_valid, s2m_drs_tag, s2m_drs_data, apb_psel, apb_penable, apb_pwrite,
+                                      apb_paddr, apb_pwdata})) begin
+      input_unknown = 1;
+      fail("bench", "an input of the design is driven unknown");
+    end
+  end
+
+  // WATCHDOG
+  bit stall_expected = 0;
+
+  always @(posedge clk) begin
+    if (cycle > max_cycles) begin
+      fail("watchdog", $sformatf("test %s still running after %0d cycles: %s", test, max_cycles, outstanding()));
+      finish_run();
+    end
+    if (core_live && !stall_expected && !all_done() && cycle - last_progress > 4000) begin
+      fail("watchdog", $sformatf("no transfer for 4000 cycles with work outstanding: %s", outstanding()));
+      finish_run();
+    end
+    if (fail_count >= 25) finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("bench: test %s seed %0d, %0d cycles, %0d reads, %0d rejected, %0d BISnps, %0d snoops, %0d BIConflicts, %0d RwDs",
+             test, seed, cycle, count_reads, count_rejected, count_bisnps, count_jobs, count_conflicts, count_rwd);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in test %s", fail_count, test);
+    end
+    $finish;
+  endfunction
+
+  // REGISTER ACCESS
+  function automatic bit is_config(logic [11:0] addr);
+    return addr == REG_CTRL || addr == REG_BASE_LOW || addr == REG_BASE_HIGH || addr == REG_LIMIT_LOW ||
+           addr == REG_LIMIT_HIGH;
+  endfunction
+
+  function automatic void update_model(logic [11:0] addr, logic [31:0] data);
+    case (addr)
+      REG_CTRL:       apb_ctrl       = data & 32'h1;
+      REG_BASE_LOW:   apb_base_low   = data;
+      REG_BASE_HIGH:  apb_base_high  = data & 32'hFF;
+      REG_LIMIT_LOW:  apb_limit_low  = data;
+      REG_LIMIT_HIGH: apb_limit_high = data & 32'hFF;
+      REG_INJECT:     apb_inject     = data & 32'h3FFF;
+      default: ;
+    endcase
+    // Every configuration write sends the whole configuration to the core.
+    if (is_config(addr)) begin
+      core_base   = {apb_base_high[7:0], apb_base_low};
+      core_limit  = {apb_limit_high[7:0], apb_limit_low};
+      core_enable = apb_ctrl[0];
+    end
+  endfunction
+
+  bit last_cut   = 0;
+  bit last_error = 0;
+
+  // Expected pslverr: 0, 1, or 2 for either.
+  task automatic write_register(logic [11:0] addr, logic [31:0] data, int expect_error = 0);
+    logic [31:0] unused;
+    bit          error;
+    bit          cut;
+    int          resets_before;
+    resets_before = core_resets;
+    if (is_config(addr)) begin
+      config_epoch++;
+      config_busy = 1;
+    end
+    u_apb.transfer(1, addr, data, unused, error, cut);
+    if (is_config(addr)) begin
+      config_epoch++;
+      config_busy = 0;
+    end
+    last_cut   = cut;
+    last_error = error;
+    if (tracing()) $display("trace %0d APB write %h to %h from %0d, pslverr %0d cut %0d", cycle, data, addr, u_apb.start_cycle, error, cut);
+    if (cut) return;
+    if (expect_error != 2 && error != expect_error) begin
+      fail("APB", $sformatf("write of %h to %h: pslverr %0d, expected %0d", data, addr, error, expect_error));
+    end
+    if (!error) update_model(addr, data);
+
+    // A core reset during the transfer leaves the core's copy reset, whether it took the write first or not.
+    if (core_resets != resets_before) begin
+      core_enable = 0;
+      core_base   = 0;
+      core_limit  = 0;
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] addr, output logic [31:0] data, input int expect_error = 0);
+    bit error;
+    bit cut;
+    u_apb.transfer(0, addr, 0, data, error, cut);
+    last_cut   = cut;
+    last_error = error;
+    if (tracing()) $display("trace %0d APB read %h from %h from %0d, pslverr %0d cut %0d", cycle, data, addr, u_apb.start_cycle, error, cut);
+    if (!cut && expect_error != 2 && error != expect_error) begin
+      fail("APB", $sformatf("read of %h: pslverr %0d, expected %0d", addr, error, expect_error));
+    end
+  endtask
+
+  task automatic check_register(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    read_register(addr, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail("register", $sformatf("%s: %h reads %h, expected %h under mask %h", what, addr, data, expected, mask));
+    end
+  endtask
+
+  task automatic configure(logic [LINE_ADDR_W-1:0] base, logic [LINE_ADDR_W-1:0] limit, bit enable);
+    write_register(REG_BASE_LOW, base[31:0]);
+    write_register(REG_BASE_HIGH, 32'(base[39:32]));
+    write_register(REG_LIMIT_LOW, limit[31:0]);
+    write_register(REG_LIMIT_HIGH, 32'(limit[39:32]));
+    write_register(REG_CTRL, 32'(enable));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(REG_STATUS, status);
+  endtask
+
+  // START AND END
+  logic [LINE_ADDR_W-1:0] window_base  = 40'h00_0010_0000;
+  logic [LINE_ADDR_W-1:0] window_limit = 40'h7F_FFFF_FFFF;
+
+  task automatic startup(int core_length, int apb_length);
+    logic [31:0] status;
+    void'($value$plusargs("first_reset=%d", core_length));
+    core_resets++;
+    fork
+      begin
+        repeat (core_length) @(posedge clk);
+        #(real'(1 + pick(900)) * period_ns / 1000.0);
+        release_core_reset();
+      end
+      begin
+        repeat (apb_length) @(posedge pclk);
+        #(real'(1 + pick(9000)) / 1000.0);
+        presetn = 1;
+      end
+    join
+    wait_ports_open();
+  endtask
+
+  task automatic drain(string where, int limit = 20000);
+    int waited;
+    auto_reads  = 0;
+    auto_bisnps = 0;
+    waited      = 0;
+    while (!all_done() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_done()) begin
+      fail("drain", $sformatf("%s: requests still unanswered after %0d cycles: %s", where, limit, outstanding()));
+    end
+  endtask
+
+  // Disable, flush and wait for the idle bit. A core reset after this loses nothing, so every
+  // line must have left the host caches with its dirty data written back.
+  task automatic flush_and_idle(string where);
+    logic [31:0] status;
+    int          polls;
+    int          reported;
+    write_register(REG_CTRL, 0);
+    write_register(REG_CMD, 32'h1);
+    polls = 0;
+    do begin
+      wait_cycles(20);
+      read_status(status);
+      polls++;
+      // A read accepted before the window closed can install a line behind the walk, so flush again.
+      if (!status[2] && !status[0] && all_done() && polls % 10 == 0) write_register(REG_CMD, 32'h1);
+    end while ((status[2] || !status[0] || !all_done()) && polls < 200);
+    if (status[2] || !status[0]) begin
+      fail("idle", $sformatf("%s: STATUS %h after the flush, idle bit not set", where, status));
+    end
+    if (status[3]) fail("idle", $sformatf("%s: STATUS shows the window enabled after CTRL was cleared", where));
+    reported = 0;
+    foreach (lines[addr]) begin
+      if (line_held(addr) && reported < 3) begin
+        reported++;
+        fail("flush", $sformatf("%s: line %h still held by group %0d after the flush and the idle bit", where, addr,
+                                first_holder(addr)));
+      end
+      if (memory_of(addr) != truth_of(addr) && reported < 3) begin
+        reported++;
+        fail("flush", $sformatf("%s: dirty data of %h not written back by the flush", where, addr));
+      end
+    end
+  endtask
+
+  // DIRECTED REQUESTS
+  task automatic read_line(int group, bit opcode, logic [LINE_ADDR_W-1:0] addr);
+    read_requests.push_back('{GROUP_W'(group), opcode, addr, -1});
+  endtask
+
+  task automatic send_bisnp(bit [1:0] opcode, logic [LINE_ADDR_W-1:0] addr, int expected = -1);
+    bisnp_requests.push_back('{opcode, addr, expected, -1});
+  endtask
+
+  function automatic longint find_log(int which, logic [LINE_ADDR_W-1:0] addr, longint since);
+    case (which)
+      0: foreach (hrsp_log[i])     if (hrsp_log[i].addr == addr && hrsp_log[i].cycle >= since) return hrsp_log[i].cycle;
+      1: foreach (birsp_log[i])    if (birsp_log[i].addr == addr && birsp_log[i].cycle >= since) return birsp_log[i].cycle;
+      2: foreach (conflict_log[i]) if (conflict_log[i].addr == addr && conflict_log[i].cycle >= since) return conflict_log[i].cycle;
+      3: foreach (snoop_log[i])    if (snoop_log[i].addr == addr && snoop_log[i].cycle >= since) return snoop_log[i].cycle;
+      4: foreach (memrd_log[i])    if (memrd_log[i].addr == addr && memrd_log[i].cycle >= since) return memrd_log[i].cycle;
+      default: ;
+    endcase
+    return -1;
+  endfunction
+
+  localparam int LOG_HRSP     = 0;
+  localparam int LOG_BIRSP    = 1;
+  localparam int LOG_CONFLICT = 2;
+  localparam int LOG_SNOOP    = 3;
+  localparam int LOG_MEMRD    = 4;
+
+  string log_names [5] = '{"read response", "BIRsp", "BIConflict", "snoop", "MemRd"};
+
+  task automatic wait_log(int which, logic [LINE_ADDR_W-1:0] addr, longint since, int limit, string what,
+                          output longint at);
+    int waited;
+    waited = 0;
+    at     = find_log(which, addr, since);
+    while (at < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      at = find_log(which, addr, since);
+    end
+    if (at < 0) fail(what, $sformatf("no %s for %h within %0d cycles", log_names[which], addr, limit));
+  endtask
+
+  function automatic logic [GROUPS-1:0] snoop_targets(logic [LINE_ADDR_W-1:0] addr, longint since, longint last);
+    logic [GROUPS-1:0] targets;
+    targets = 0;
+    foreach (snoop_log[i]) begin
+      if (snoop_log[i].addr == addr && snoop_log[i].cycle >= since && snoop_log[i].cycle <= last) begin
+        targets |= snoop_log[i].target;
+      end
+    end
+    return targets;
+  endfunction
+
+  function automatic void clear_logs();
+    snoop_log.delete();
+    conflict_log.delete();
+    birsp_log.delete();
+    hrsp_log.delete();
+    memrd_log.delete();
+    rwd_log.delete();
+  endfunction
+
+  function automatic void quiet_device();
+    serve_delay_max = 2;
+    cmp_delay_min   = 1;
+    cmp_delay_max   = 4;
+    drs_delay_min   = 1;
+    drs_delay_max   = 4;
+    ack_delay_max   = 2;
+  endfunction
+
+  // Lines of one bank and set, told apart by address bits 39 to 32 only.
+  function automatic logic [LINE_ADDR_W-1:0] line_at(int bank, int set, int tag);
+    return line_in_set(bank, set, tag);
+  endfunction
+
+  // TEST: APB REGISTERS
+  task automatic test_apb_registers();
+    logic [31:0]            data;
+    logic [LINE_ADDR_W-1:0] base;
+    logic [LINE_ADDR_W-1:0] limit;
+    longint                 at;
+    startup(16, 6);
+
+    // reset values
+    check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after reset");
+    check_register(REG_BASE_LOW, 0, 32'hFFFF_FFFF, "WIN_BASE_LO after reset");
+    check_register(REG_BASE_HIGH, 0, 32'hFF, "WIN_BASE_HI after reset");
+    check_register(REG_LIMIT_LOW, 0, 32'hFFFF_FFFF, "WIN_LIMIT_LO after reset");
+    check_register(REG_LIMIT_HIGH, 0, 32'hFF, "WIN_LIMIT_HI after reset");
+    check_register(REG_INJECT, 0, 32'h3FFF, "INJECT after reset");
+    check_register(REG_STATUS, 32'h3, 32'hF, "STATUS after reset and clear");
+    check_register(REG_ECC_LOG, 0, 32'h1, "ECC_LOG after reset");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      check_register(REG_OPS + 12'(4 * bank), 0, 32'hFFFF_FFFF, "OPS after reset");
+      check_register(REG_ECC_COUNT + 12'(4 * bank), 0, 32'hFFFF_FFFF, "ECC_COUNT after reset");
+    end
+
+    // unmapped offsets
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] addr;
+      addr = i == 0 ? 12'h01C : i == 1 ? 12'h028 : i == 2 ? 12'h03C : i == 3 ? 12'h060 : i == 4 ? 12'h400 : 12'hFFC;
+      read_register(addr, data, 1);
+      write_register(addr, 32'hFFFF_FFFF, 1);
+    end
+    check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after writes to unmapped offsets");
+
+    // read back
+    write_register(REG_BASE_LOW, 32'hA5A5_5A5A);
+    write_register(REG_BASE_HIGH, 32'h0000_00C3);
+    write_register(REG_LIMIT_LOW, 32'h1234_5678);
+    write_register(REG_LIMIT_HIGH, 32'h0000_009A);
+    write_register(REG_INJECT, 32'h0000_2ABC);
+    check_register(REG_BASE_LOW, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "WIN_BASE_LO read back");
+    check_register(REG_BASE_HIGH, 32'hC3, 32'hFF, "WIN_BASE_HI read back");
+    check_register(REG_LIMIT_LOW, 32'h1234_5678, 32'hFFFF_FFFF, "WIN_LIMIT_LO read back");
+    check_register(REG_LIMIT_HIGH, 32'h9A, 32'hFF, "WIN_LIMIT_HI read back");
+    check_register(REG_INJECT, 32'h2ABC, 32'h3FFF, "INJECT read back");
+    check_register(REG_STATUS, 32'h0, 32'h8, "STATUS window bit with CTRL clear");
+    write_register(REG_INJECT, 0);
+
+    // window boundaries
+    base  = 40'h12_3400_0100;
+    limit = 40'h12_3400_01FF;
+    configure(base, limit, 1);
+    check_register(REG_CTRL, 1, 32'h1, "CTRL read back");
+    check_register(REG_STATUS, 32'h8, 32'h8, "STATUS window bit with CTRL set");
+    read_line(1, HREQ_RDSHARED, base - 1);
+    read_line(2, HREQ_RDSHARED, base);
+    read_line(3, HREQ_RDOWN, limit);
+    read_line(4, HREQ_RDSHARED, limit + 1);
+    read_line(24, HREQ_RDSHARED, base + 4);
+    read_line(31, HREQ_RDSHARED, base + 5);
+    read_line(0, HREQ_RDSHARED, 40'hFF_FFFF_FFFF);
+    read_line(5, HREQ_RDSHARED, 0);
+    drain("window boundaries");
+    if (count_rejected != 6 || count_reads != 2) begin
+      fail("window", $sformatf("%0d reads served and %0d rejected at the boundaries, expected 2 and 6", count_reads,
+                               count_rejected));
+    end
+
+    // window disabled in the core
+    write_register(REG_CTRL, 0);
+    read_line(6, HREQ_RDSHARED, base + 8);
+    drain("disabled window");
+    write_register(REG_CTRL, 1);
+    read_line(6, HREQ_RDSHARED, base + 8);
+    drain("enabled window");
+
+    // BISnps take no window check
+    send_bisnp(BISNP_INV, limit, BIRSP_I);
+    send_bisnp(BISNP_CUR, base - 1, BIRSP_I);
+    send_bisnp(BISNP_DATA, 40'hFF_FFFF_FFFF, BIRSP_I);
+    drain("BISnps around the window");
+
+    // ECC log clear and status
+    write_register(REG_ECC_LOG, 32'h1);
+    check_register(REG_ECC_LOG, 0, 32'h1, "ECC_LOG after a clear");
+    check_register(REG_STATUS, 32'h2, 32'h6, "STATUS cleared and no flush");
+
+    // APB reset alone keeps the core's window
+    apb_reset(APB_RESET_MIN);
+    check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL in the first cycle after an APB reset");
+    check_register(REG_BASE_LOW, 0, 32'hFFFF_FFFF, "WIN_BASE_LO after an APB reset");
+    check_register(REG_LIMIT_HIGH, 0, 32'hFF, "WIN_LIMIT_HI after an APB reset");
+    check_register(REG_STATUS, 32'h8, 32'h8, "STATUS window bit after an APB reset alone");
+    read_line(7, HREQ_RDSHARED, base + 12);
+    read_line(8, HREQ_RDSHARED, limit + 1);
+    drain("window after an APB reset");
+
+    // core registers during a core reset
+    fork
+      core_reset(200);
+      begin
+        wait_cycles(8);
+        read_register(REG_STATUS, data, 1);
+        write_register(REG_CTRL, 1, 1);
+      end
+    join
+    wait_ports_open();
+    check_register(REG_STATUS, 32'h2, 32'hA, "STATUS after a core reset");
+    read_line(9, HREQ_RDSHARED, base + 16);
+    drain("reads after a core reset");
+    write_register(REG_CTRL, 1);
+    check_register(REG_STATUS, 32'h8, 32'h8, "STATUS window bit after a new CTRL write");
+    read_line(9, HREQ_RDSHARED, base + 16);
+    drain("reads after a new CTRL write");
+    flush_and_idle("registers");
+  endtask
+
+  // TEST: UNCONTENDED BISNP MISS
+  task automatic test_bisnp_latency();
+    int worst;
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    worst = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int opcode = 0; opcode < 3; opcode++) begin
+        logic [LINE_ADDR_W-1:0] addr;
+        longint                 at;
+        addr = line_at(bank, 17 + 9 * opcode, 3 + bank);
+        wait_cycles(30);
+        last_bisnp_latency = -1;
+        send_bisnp(2'(opcode), addr, BIRSP_I);
+        wait_log(LOG_BIRSP, addr, cycle, 200, "BISnp latency", at);
+        if (last_bisnp_latency > worst) worst = last_bisnp_latency;
+        if (last_bisnp_latency > 10 || last_bisnp_latency < 0) begin
+          fail("BISnp latency", $sformatf("BISnp miss of %h in bank %0d: BIRsp valid %0d cycles after the transfer, limit 10",
+                                          addr, bank, last_bisnp_latency));
+        end
+      end
+    end
+    $display("FIGURE bisnp_miss_latency_cycles %0d", worst);
+    drain("latency");
+  endtask
+
+  // OPERATION COUNTERS
+  task automatic read_ops(output longint ops [BANKS], output real when [BANKS]);
+    logic [31:0] data;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_register(REG_OPS + 12'(4 * bank), data);
+      ops[bank]  = data;
+      when[bank] = (real'(u_apb.start_cycle) + real'(u_apb.end_cycle)) / 2.0;
+    end
+  endtask
+
+  // TEST: SUSTAINED WORKLOAD
+  task automatic test_workload();
+    int          window_cycles;
+    longint      ops_idle [BANKS];
+    longint      ops_start [BANKS];
+    longint      ops_end [BANKS];
+    longint      ops_final [BANKS];
+    real         when_idle [BANKS];
+    real         when_start [BANKS];
+    real         when_end [BANKS];
+    real         rate;
+    longint      counted;
+    longint      measured;
+    longint      base_reads;
+    longint      base_bisnps;
+    longint      base_jobs;
+    logic [31:0] status;
+    if (!$value$plusargs("window=%d", window_cycles)) window_cycles = 20000;
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    read_ops(ops_idle, when_idle);
+    base_reads  = count_reads;
+    base_bisnps = count_bisnps;
+    base_jobs   = count_jobs;
+
+    // mix of the specification's sustained throughput section
+    serve_delay_max   = 2;
+    cmp_delay_min     = 2;
+    cmp_delay_max     = 14;
+    drs_delay_min     = 2;
+    drs_delay_max     = 14;
+    ack_delay_max     = 4;
+    ack_first_percent = 30;
+    read_percent      = 100;
+    own_percent       = 50;
+    reuse_percent     = 30;
+    write_percent     = 100;
+    drop_percent      = 2;
+    pool_sets         = 32;
+    pool_tags         = 64;
+    bisnp_percent     = 50;
+    bisnp_hit_percent = 25;
+    ready_percent     = '{97, 97, 97, 97, 97};
+    auto_reads        = 1;
+    auto_bisnps       = 1;
+
+    wait_cycles(2000);
+    read_ops(ops_start, when_start);
+    read_status(status);
+    if (status[0]) fail("idle", "STATUS shows idle during the workload");
+    measuring = 1;
+    wait_cycles(window_cycles);
+    measuring = 0;
+    read_ops(ops_end, when_end);
+    $display("bench: hreq valid %0.2f and taken %0.2f, s2m_bisnp valid %0.2f and taken %0.2f of %0d cycles",
+             real'(hreq_offered) / real'(load_cycles), real'(hreq_taken) / real'(load_cycles),
+             real'(bisnp_offered) / real'(load_cycles), real'(bisnp_taken) / real'(load_cycles), load_cycles);
+    $display("bench: %0d snoop jobs, %0d of %0d snoop answers dirty, %0d BIConflicts", count_jobs - base_jobs,
+             count_dirty, count_answers, count_conflicts);
+    rate = 0.0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rate += real'(32'(ops_end[bank] - ops_start[bank])) / (when_end[bank] - when_start[bank]);
+    end
+    $display("FIGURE ops_per_cycle %0.3f", rate);
+    drain("workload", 30000);
+    read_ops(ops_final, when_end);
+    measured = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      measured += 32'(ops_final[bank] - ops_idle[bank]);
+      $display("bench: bank %0d, %0d operations", bank, 32'(ops_final[bank] - ops_idle[bank]));
+    end
+    counted = (count_reads - base_reads) + (count_bisnps - base_bisnps) + (count_jobs - base_jobs);
+    $display("bench: counters %0d operations, bench count %0d (reads, BISnps and snoop jobs)", measured, counted);
+    if (measured < counted) begin
+      fail("operations", $sformatf("OPS0 to OPS3 moved by %0d, fewer than the %0d lookups the bench saw", measured, counted));
+    end
+    if (measured > 3 * counted) begin
+      fail("operations", $sformatf("OPS0 to OPS3 moved by %0d, more than three times the %0d lookups the bench saw",
+                                   measured, counted));
+    end
+    flush_and_idle("workload");
+  endtask
+
+  // TEST: CONFLICTS (O1, O2, R1 to R3, R6, M1, M2)
+  task automatic test_conflicts();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    longint                 conflict_at;
+    longint                 response_at;
+    longint                 birsp_at;
+    logic [GROUPS-1:0]      targets;
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    quiet_device();
+    ack_first_percent = 0;
+
+    // O1: Cmp ahead of the BIConflictAck, DRS after both
+    addr = line_at(1, 10, 1);
+    line_cmp_delay[addr] = 400;
+    line_drs_delay[addr] = 450;
+    line_ack_first[addr] = 0;
+    start = cycle;
+    read_line(3, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "O1 Cmp first", at);
+    wait_cycles(20);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_CONFLICT, addr, start, 300, "O1 Cmp first", conflict_at);
+    wait_log(LOG_BIRSP, addr, start, 2000, "O1 Cmp first", birsp_at);
+    response_at = find_log(LOG_HRSP, addr, start);
+    targets     = snoop_targets(addr, response_at, birsp_at);
+    if (response_at < 0 || response_at > birsp_at || !targets[3]) begin
+      fail("O1 Cmp first", "BISnp ordered after the read did not wait for its response and snoop group 3");
+    end
+    drain("O1 Cmp first");
+
+    // O1: BIConflictAck ahead of the Cmp, DRS after both
+    addr = line_at(2, 11, 1);
+    line_serve_delay[addr] = 0;
+    line_cmp_delay[addr]   = 300;
+    line_drs_delay[addr]   = 320;
+    line_ack_first[addr]   = 1;
+    start = cycle;
+    read_line(4, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "O1 ack first", at);
+    wait_cycles(20);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_CONFLICT, addr, start, 300, "O1 ack first", conflict_at);
+    wait_log(LOG_BIRSP, addr, start, 2000, "O1 ack first", birsp_at);
+    if (snoop_targets(addr, start, birsp_at)[4]) begin
+      fail("O1 ack first", "BISnp ordered before the read snooped the requesting group, which held nothing before");
+    end
+    wait_log(LOG_HRSP, addr, start, 2000, "O1 ack first", response_at);
+    drain("O1 ack first");
+    start = cycle;
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 1000, "O1 ack first", birsp_at);
+    if (!snoop_targets(addr, start, birsp_at)[4]) begin
+      fail("O1 ack first", "group 4 kept no presence bit after its read was ordered behind the BISnp");
+    end
+    drain("O1 ack first");
+
+    // O1 with the read still waiting at the device
+    addr = line_at(3, 12, 1);
+    line_serve_delay[addr] = 200;
+    line_drs_delay[addr]   = 60;
+    start = cycle;
+    read_line(5, HREQ_RDSHARED, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "O1 read waiting", at);
+    send_bisnp(BISNP_DATA, addr);
+    drain("O1 read waiting");
+
+    // O2: BISnp during a long hrsp_ stall, after the Cmp
+    addr = line_at(0, 13, 1);
+    hrsp_hold      = 1;
+    stall_expected = 1;
+    start = cycle;
+    read_line(6, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "O2 after Cmp", at);
+    wait_cycles(40);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_cycles(200);
+    if (find_log(LOG_BIRSP, addr, start) >= 0) fail("O2 after Cmp", "BIRsp while the read's response was held off");
+    if (find_log(LOG_CONFLICT, addr, start) >= 0) fail("O2 after Cmp", "BIConflict for a read whose Cmp had arrived");
+    hrsp_hold = 0;
+    wait_log(LOG_BIRSP, addr, start, 1000, "O2 after Cmp", birsp_at);
+    response_at = find_log(LOG_HRSP, addr, start);
+    if (snoop_targets(addr, start, response_at - 1)[6]) fail("O2 after Cmp", "group 6 snooped before its hrsp_ beat");
+    if (!snoop_targets(addr, response_at, birsp_at)[6]) fail("O2 after Cmp", "group 6 not snooped after its response");
+    drain("O2 after Cmp");
+
+    // O2: BISnp between the Cmp and the DRS
+    addr = line_at(3, 16, 1);
+    line_cmp_delay[addr] = 2;
+    line_drs_delay[addr] = 200;
+    start = cycle;
+    read_line(9, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "O2 between Cmp and DRS", at);
+    wait_cycles(30);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 1000, "O2 between Cmp and DRS", birsp_at);
+    response_at = find_log(LOG_HRSP, addr, start);
+    if (response_at < 0 || response_at > birsp_at) begin
+      fail("O2 between Cmp and DRS", "BIRsp before the read's response");
+    end else begin
+      if (snoop_targets(addr, start, response_at - 1)[9]) fail("O2 between Cmp and DRS", "group 9 snooped before its hrsp_ beat");
+      if (!snoop_targets(addr, response_at, birsp_at)[9]) fail("O2 between Cmp and DRS", "group 9 not snooped after its response");
+    end
+    drain("O2 between Cmp and DRS");
+
+    // O2: the same stall, BISnp before the Cmp, Cmp ahead of the ack
+    addr = line_at(1, 14, 1);
+    line_cmp_delay[addr] = 120;
+    line_drs_delay[addr] = 5;
+    hrsp_hold = 1;
+    start = cycle;
+    read_line(7, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "O2 before Cmp", at);
+    wait_cycles(20);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_CONFLICT, addr, start, 300, "O2 before Cmp", conflict_at);
+    wait_cycles(250);
+    if (find_log(LOG_BIRSP, addr, start) >= 0) fail("O2 before Cmp", "BIRsp while the read's response was held off");
+    hrsp_hold = 0;
+    wait_log(LOG_BIRSP, addr, start, 1000, "O2 before Cmp", birsp_at);
+    response_at = find_log(LOG_HRSP, addr, start);
+    if (snoop_targets(addr, start, response_at - 1)[7]) fail("O2 before Cmp", "group 7 snooped before its hrsp_ beat");
+    if (!snoop_targets(addr, response_at, birsp_at)[7]) fail("O2 before Cmp", "group 7 not snooped after its response");
+    drain("O2 before Cmp");
+
+    // O2: the same stall, ack ahead of the Cmp
+    addr = line_at(2, 15, 1);
+    line_cmp_delay[addr] = 120;
+    line_drs_delay[addr] = 5;
+    line_ack_first[addr] = 1;
+    hrsp_hold = 1;
+    start = cycle;
+    read_line(8, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "O2 ack first", at);
+    wait_cycles(20);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 1000, "O2 ack first", birsp_at);
+    wait_cycles(100);
+    hrsp_hold      = 0;
+    stall_expected = 0;
+    drain("O2 ack first");
+
+    // R1: data before Cmp, and an ack held long, under tag pressure in one bank
+    addr = line_at(2, 20, 1);
+    line_drs_delay[addr] = 1;
+    line_cmp_delay[addr] = 150;
+    start = cycle;
+    read_line(9, HREQ_RDSHARED, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "R1", at);
+    addr = line_at(2, 21, 1);
+    line_cmp_delay[addr] = 60;
+    line_ack_delay[addr] = 300;
+    line_ack_first[addr] = 0;
+    read_line(10, HREQ_RDSHARED, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "R1", at);
+    wait_cycles(10);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    for (int i = 0; i < 240; i++) begin
+      read_line(11 + i % 12, HREQ_RDSHARED, line_at(2, 30 + i % 200, 2 + i / 200));
+      if (i % 16 == 15) wait_cycles(8);
+    end
+    drain("R1");
+
+    // R2: a BISnp replayed behind a second read of its line
+    addr = line_at(3, 40, 1);
+    line_cmp_delay[addr] = 60;
+    line_drs_delay[addr] = 120;
+    start = cycle;
+    read_line(1, HREQ_RDSHARED, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "R2", at);
+    wait_cycles(10);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    read_line(2, HREQ_RDSHARED, addr);
+    drain("R2");
+    if (!group_holds(addr, 2)) fail("R2", "group 2 lost the line it read");
+    start = cycle;
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 1000, "R2", birsp_at);
+    if (!snoop_targets(addr, start, birsp_at)[2]) fail("R2", "group 2 not snooped, so the directory lost its read");
+    drain("R2");
+
+    // R3: an upgrade from S ordered behind the BISnp
+    addr = line_at(0, 50, 1);
+    read_line(5, HREQ_RDSHARED, addr);
+    drain("R3");
+    line_serve_delay[addr] = 150;
+    start = cycle;
+    read_line(5, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "R3", at);
+    wait_cycles(10);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 1000, "R3", birsp_at);
+    if (!snoop_targets(addr, start, birsp_at)[5]) fail("R3", "group 5 held S before its upgrade and was not snooped");
+    drain("R3");
+    start = cycle;
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 1000, "R3", birsp_at);
+    if (!snoop_targets(addr, start, birsp_at)[5]) fail("R3", "group 5 lost its presence bit");
+    drain("R3");
+
+    // R2: a recall's completion releases a RdOwn and a BISnpData of its line together
+    addr = line_at(2, 90, 1);
+    read_line(1, HREQ_RDOWN, addr);
+    drain("R2");
+    snp_req_hold   = 1;
+    stall_expected = 1;
+    start = cycle;
+    read_line(2, HREQ_RDOWN, addr);
+    wait_cycles(40);
+    send_bisnp(BISNP_DATA, addr);
+    wait_cycles(40);
+    snp_req_hold   = 0;
+    stall_expected = 0;
+    drain("R2");
+    if (!group_holds(addr, 2)) fail("R2", "group 2 lost the line it read");
+    start = cycle;
+    send_bisnp(BISNP_CUR, addr, BIRSP_E);
+    wait_log(LOG_BIRSP, addr, start, 1000, "R2", birsp_at);
+    if (!snoop_targets(addr, start, birsp_at)[2]) fail("R2", "group 2 not snooped, so its read was not recorded as exclusive");
+    drain("R2");
+
+    // R3: the same upgrade against BISnpCur
+    addr = line_at(1, 51, 1);
+    read_line(5, HREQ_RDSHARED, addr);
+    drain("R3 BISnpCur");
+    line_serve_delay[addr] = 150;
+    start = cycle;
+    read_line(5, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 200, "R3 BISnpCur", at);
+    wait_cycles(10);
+    send_bisnp(BISNP_CUR, addr);
+    wait_log(LOG_BIRSP, addr, start, 1000, "R3 BISnpCur", birsp_at);
+    if (!snoop_targets(addr, start, birsp_at)[5]) fail("R3 BISnpCur", "group 5 held S before its upgrade and was not snooped");
+    drain("R3 BISnpCur");
+
+    // recall from a group that holds the line E, M or S
+    for (int held = 0; held < 3; held++) begin
+      addr = line_at(held, 70 + held, 1);
+      read_line(14, held == 2 ? HREQ_RDSHARED : HREQ_RDOWN, addr);
+      drain("recall");
+      if (held == 1 && lines.exists(addr) && lines[addr].owner == 15) begin
+        lines[addr].truth     = fresh_line(addr, 14);
+        lines[addr].truth_set = 1;
+        lines[addr].dirty     = 1;
+      end
+      start = cycle;
+      read_line(15, held == 0 ? HREQ_RDSHARED : HREQ_RDOWN, addr);
+      wait_log(LOG_MEMRD, addr, start, 500, "recall", at);
+      if (!snoop_targets(addr, start, at)[14]) begin
+        fail("recall", $sformatf("MemRd of a line group 14 holds %s sent without a snoop of group 14",
+                                 held == 0 ? "E" : held == 1 ? "M" : "S"));
+      end
+      drain("recall");
+    end
+
+    // a RdShared completed with Cmp-E stays shared
+    cmp_e_percent = 100;
+    addr = line_at(1, 80, 1);
+    read_line(16, HREQ_RDSHARED, addr);
+    drain("RdShared with Cmp-E");
+    send_bisnp(BISNP_CUR, addr, BIRSP_S);
+    drain("RdShared with Cmp-E");
+    cmp_e_percent = 20;
+
+    // R6: a read that starts waiting on an entry as it retires
+    stall_expected = 1;
+    for (int offset = 0; offset < 10; offset++) begin
+      int tag;
+      addr = line_at(offset % 4, 60 + offset, 1);
+      hrsp_hold = 1;
+      start = cycle;
+      read_line(12, HREQ_RDSHARED, addr);
+      wait_log(LOG_MEMRD, addr, start, 200, "R6", at);
+      wait_cycles(12);
+      read_line(13, HREQ_RDSHARED, addr);
+      while (read_requests.size() > 0 || hreq_valid) @(posedge clk);
+      wait_cycles(offset);
+      hrsp_hold = 0;
+      drain("R6", 3000);
+    end
+    stall_expected = 0;
+    flush_and_idle("conflicts");
+  endtask
+
+  // TEST: FULL SETS AND EVICTIONS (O3, O4)
+  task automatic test_full_set();
+    logic [LINE_ADDR_W-1:0] ways [10];
+    longint                 start;
+    longint                 at;
+    longint                 window_start;
+    longint                 other_done;
+    longint                 first_other;
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    quiet_device();
+    for (int i = 0; i < 10; i++) ways[i] = line_at(1, 40, 1 + i);
+
+    // fill the set
+    for (int i = 0; i < 8; i++) read_line(0, HREQ_RDSHARED, ways[i]);
+    drain("O3 fill");
+
+    // reads in flight to seven ways: the eighth is the only victim
+    for (int i = 0; i < 7; i++) line_cmp_delay[ways[i]] = 400;
+    start = cycle;
+    for (int i = 0; i < 7; i++) read_line(1, HREQ_RDSHARED, ways[i]);
+    for (int i = 0; i < 7; i++) wait_log(LOG_MEMRD, ways[i], start, 300, "O3 seven ways", at);
+    read_line(2, HREQ_RDSHARED, ways[8]);
+    wait_log(LOG_MEMRD, ways[8], start + 1, 350, "O3 seven ways", at);
+    if (find_log(LOG_SNOOP, ways[7], start) < 0) fail("O3 seven ways", "the only way without a read in flight was not evicted");
+    for (int i = 0; i < 7; i++) begin
+      if (find_log(LOG_HRSP, ways[i], start) >= 0 && find_log(LOG_HRSP, ways[i], start) < at) begin
+        fail("O3 seven ways", "the ninth read waited for a read in flight");
+      end
+    end
+    drain("O3 seven ways");
+
+    // reads in flight to all eight ways: the ninth read waits
+    for (int i = 0; i < 9; i++) line_cmp_delay[ways[i]] = 300;
+    start = cycle;
+    for (int i = 0; i < 7; i++) read_line(3, HREQ_RDSHARED, ways[i]);
+    read_line(3, HREQ_RDSHARED, ways[8]);
+    for (int i = 0; i < 7; i++) wait_log(LOG_MEMRD, ways[i], start, 300, "O3 eight ways", at);
+    wait_log(LOG_MEMRD, ways[8], start, 300, "O3 eight ways", at);
+    read_line(4, HREQ_RDSHARED, ways[9]);
+    drain("O3 eight ways", 3000);
+    first_other = -1;
+    for (int i = 0; i < 9; i++) begin
+      if (i != 7) begin
+        at = find_log(LOG_HRSP, ways[i], start);
+        if (first_other < 0 || (at >= 0 && at < first_other)) first_other = at;
+      end
+    end
+    at = find_log(LOG_MEMRD, ways[9], start);
+    if (at >= 0 && first_other >= 0 && at < first_other) begin
+      fail("O3 eight ways", "a read to a full set with every way in flight sent its MemRd before any way was free");
+    end
+    for (int i = 0; i < 10; i++) line_cmp_delay.delete(ways[i]);
+
+    // P1: a replayed read sends its MemRd as a read of another line of the full set is matched
+    stall_expected = 1;
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [LINE_ADDR_W-1:0] set_lines [9];
+      for (int i = 0; i < 9; i++) set_lines[i] = line_at(1, 110 + offset, 1 + i);
+      for (int i = 0; i < 8; i++) read_line(0, HREQ_RDSHARED, set_lines[i]);
+      drain("P1 fill");
+      for (int i = 0; i < 7; i++) line_cmp_delay[set_lines[i]] = 250;
+      for (int i = 0; i < 7; i++) read_line(1, HREQ_RDSHARED, set_lines[i]);
+      hrsp_hold = 1;
+      start = cycle;
+      read_line(1, HREQ_RDSHARED, set_lines[7]);
+      wait_log(LOG_MEMRD, set_lines[7], start, 300, "P1", at);
+      read_line(2, HREQ_RDSHARED, set_lines[7]);
+      wait_cycles(30);
+      hrsp_hold = 0;
+      wait_cycles(offset);
+      read_line(3, HREQ_RDSHARED, set_lines[8]);
+      drain("P1", 3000);
+      for (int i = 0; i < 9; i++) line_cmp_delay.delete(set_lines[i]);
+    end
+    stall_expected = 0;
+
+    // O4: evictions in bank 0 while the other banks' reads keep flowing
+    for (int i = 0; i < 48; i++) read_line(10 + i % 8, HREQ_RDSHARED, line_at(1 + i % 3, 100 + i, 1));
+    drain("O4 warm");
+    window_start = cycle;
+    other_done   = 0;
+    start        = count_reads;
+    for (int i = 0; i < 2400; i++) begin
+      if (i % 8 == 0) begin
+        read_line(20 + (i / 8) % 4, HREQ_RDSHARED, line_at(0, (i / 8) % 4, 10 + i / 32));
+      end else begin
+        read_line(i % 20, HREQ_RDSHARED, line_at(1 + i % 3, 100 + (i / 3) % 48, 1));
+      end
+      while (read_requests.size() > 2) @(posedge clk);
+    end
+    at = cycle;
+    drain("O4", 6000);
+    begin
+      int  other;
+      int  bank0;
+      real rate;
+      other = 0;
+      bank0 = 0;
+      foreach (hrsp_log[i]) begin
+        if (hrsp_log[i].cycle >= window_start && hrsp_log[i].cycle <= at) begin
+          if (bank_of(hrsp_log[i].addr) == 0) bank0++;
+          else other++;
+        end
+      end
+      rate = real'(other) / real'(at - window_start);
+      $display("bench: O4 other banks %0d reads in %0d cycles (%0.2f a cycle), bank 0 %0d reads with evictions", other,
+               at - window_start, rate, bank0);
+      if (rate < 0.5) fail("O4", $sformatf("reads to banks 1 to 3 flowed at %0.2f a cycle beside bank 0's evictions, below 0.5", rate));
+    end
+    flush_and_idle("full set");
+  endtask
+
+  // TEST: ECC ERRORS (L1)
+  task automatic test_ecc();
+    logic [LINE_ADDR_W-1:0] ways [12];
+    logic [31:0]            data;
+    longint                 start;
+    longint                 at;
+    int                     bank;
+    int                     set;
+    int                     corrected;
+    int                     poisoned;
+    int                     worst;
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    quiet_device();
+    bank = 2;
+    set  = 77;
+    for (int i = 0; i < 12; i++) ways[i] = line_at(bank, set, 1 + i);
+    read_line(0, HREQ_RDOWN, ways[0]);
+    for (int i = 1; i < 8; i++) read_line(i, HREQ_RDSHARED, ways[i]);
+    drain("ECC fill");
+    write_percent = 0;
+    drop_percent  = 0;
+    corrected     = 0;
+    worst         = 0;
+
+    // single errors, every way in turn: a miss in the set, then a hit
+    for (int way = 0; way < 8; way++) begin
+      write_register(REG_INJECT, 32'(bank) | (32'(way) << 2) | (32'(set) << 5));
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+      last_bisnp_latency = -1;
+      start = cycle;
+      send_bisnp(BISNP_CUR, ways[10], BIRSP_I);
+      wait_log(LOG_BIRSP, ways[10], start, 300, "L1 single", at);
+      if (last_bisnp_latency > worst) worst = last_bisnp_latency;
+      if (last_bisnp_latency > 10) begin
+        fail("L1 single", $sformatf("BISnp miss over a corrected error in way %0d answered after %0d cycles, limit 10", way,
+                                    last_bisnp_latency));
+      end
+      corrected++;
+      read_register(REG_ECC_LOG, data);
+      if (data[0] != 1 || data[1] != 0 || data[3:2] != 2'(bank) || data[6:4] != 3'(way) || data[14:7] != 8'(set)) begin
+        fail("L1 single", $sformatf("ECC_LOG %h after a single error in bank %0d way %0d set %0d", data, bank, way, set));
+      end
+      write_register(REG_ECC_LOG, 32'h1);
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+      start = cycle;
+      send_bisnp(BISNP_CUR, ways[3], BIRSP_S);
+      send_bisnp(BISNP_CUR, ways[0], BIRSP_E);
+      wait_log(LOG_BIRSP, ways[0], start, 300, "L1 single", at);
+      corrected++;
+      drain("L1 single");
+      if (snoop_targets(ways[0], start, at) != 24'h1) begin
+        fail("L1 single", $sformatf("BISnpCur of the line group 0 holds E snooped %h with a corrected error in way %0d",
+                                    snoop_targets(ways[0], start, at), way));
+      end
+    end
+    $display("bench: worst BISnp miss latency over a corrected error %0d cycles", worst);
+
+    // two single errors found by one lookup: both counted, the higher way logged
+    write_register(REG_INJECT, 32'(bank) | (32'(2) << 2) | (32'(set) << 5));
+    write_register(REG_CMD, 32'h2);
+    write_register(REG_INJECT, 32'(bank) | (32'(6) << 2) | (32'(set) << 5));
+    write_register(REG_CMD, 32'h2);
+    count_injects += 2;
+    wait_cycles(10);
+    start = cycle;
+    send_bisnp(BISNP_CUR, ways[10], BIRSP_I);
+    wait_log(LOG_BIRSP, ways[10], start, 300, "L1 two errors", at);
+    corrected += 2;
+    read_register(REG_ECC_LOG, data);
+    if (data[0] != 1 || data[1] != 0 || data[6:4] != 3'd6) begin
+      fail("L1 two errors", $sformatf("ECC_LOG %h after single errors in ways 2 and 6, expected way 6", data));
+    end
+    read_register(REG_ECC_COUNT + 12'(4 * bank), data);
+    if (data[15:0] != 16'(corrected) || data[31:16] != 0) begin
+      fail("L1 single", $sformatf("ECC_COUNT%0d reads %h after %0d corrected errors", bank, data, corrected));
+    end
+
+    // a double error poisons one way: the line in it is snooped in all groups
+    write_register(REG_INJECT, 32'(bank) | (32'(5) << 2) | (32'(set) << 5) | (32'h1 << 13));
+    write_register(REG_CMD, 32'h2);
+    count_injects++;
+    wait_cycles(10);
+    poisoned = 0;
+    for (int i = 0; i < 8; i++) begin
+      start = cycle;
+      send_bisnp(BISNP_CUR, ways[i]);
+      wait_log(LOG_BIRSP, ways[i], start, 500, "L1 double", at);
+      drain("L1 double");
+      if (snoop_targets(ways[i], start, at) == {GROUPS{1'b1}}) poisoned++;
+    end
+    if (poisoned != 1) fail("L1 double", $sformatf("%0d lines snooped all groups after one way was poisoned, expected 1", poisoned));
+    read_register(REG_ECC_LOG, data);
+    if (data[0] != 1 || data[1] != 1 || data[6:4] != 3'd5 || data[14:7] != 8'(set)) begin
+      fail("L1 double", $sformatf("ECC_LOG %h after a double error in way 5", data));
+    end
+    read_register(REG_ECC_COUNT + 12'(4 * bank), data);
+    if (data[31:16] != 1) fail("L1 double", $sformatf("ECC_COUNT%0d reads %h after one double error", bank, data));
+
+    // the poisoned way is never allocated: new lines evict among the seven others
+    for (int i = 8; i < 12; i++) read_line(9 + i, HREQ_RDSHARED, ways[i]);
+    drain("L1 poisoned");
+    for (int i = 0; i < 12; i++) send_bisnp(BISNP_DATA, ways[i]);
+    drain("L1 poisoned");
+    for (int i = 0; i < 12; i++) send_bisnp(BISNP_INV, ways[i], BIRSP_I);
+    drain("L1 poisoned");
+    flush_and_idle("ECC");
+  endtask
+
+  // TRAFFIC
+  task automatic random_traffic();
+    read_percent      = 70;
+    own_percent       = 30;
+    reuse_percent     = 40;
+    write_percent     = 15;
+    drop_percent      = 4;
+    pool_sets         = 16;
+    pool_tags         = 24;
+    bisnp_percent     = 30;
+    bisnp_hit_percent = 60;
+    auto_reads        = 1;
+    auto_bisnps       = 1;
+  endtask
+
+  // TEST: CORE RESET ALONE (L2, R4)
+  task automatic test_core_reset();
+    logic [LINE_ADDR_W-1:0] held [$];
+    logic [31:0]            status;
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    startup(CORE_RESET_MIN, APB_RESET_MIN);
+    configure(window_base, window_limit, 1);
+    random_traffic();
+    addr = line_at(1, 3, 9);
+    read_line(3, HREQ_RDOWN, addr);
+    wait_cycles(1500);
+    drain("before the flush");
+    if (lines.exists(addr) && lines[addr].owner == 4) begin
+      lines[addr].truth     = fresh_line(addr, 3);
+      lines[addr].truth_set = 1;
+      lines[addr].dirty     = 1;
+    end
+
+    // idle bit set: nothing outstanding, the reset loses nothing
+    held.delete();
+    foreach (lines[line]) begin
+      if (line_held(line) && held.size() < 16) held.push_back(line);
+    end
+    flush_and_idle("idle set");
+    auto_bisnps       = 1;
+    bisnp_hit_percent = 0;
+    auto_reads        = 1;
+    wait_cycles(100);
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        wait_cycles(4);
+        read_register(REG_STATUS, status, 2);
+      end
+    join
+    wait_ports_open();
+    read_status(status);
+    if (!status[1] || status[3]) fail("L2 idle set", $sformatf("STATUS %h after the core reset", status));
+    wait_cycles(200);
+    start = cycle;
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 500, "L2 idle set", at);
+    foreach (held[i]) send_bisnp(BISNP_DATA, held[i], BIRSP_I);
+    wait_cycles(300);
+    write_register(REG_CTRL, 1);
+    random_traffic();
+    wait_cycles(1500);
+
+    // idle bit clear: reads and BISnps in flight are lost with the record of held lines
+    read_status(status);
+    if (status[0]) fail("L2 idle clear", "STATUS shows idle with traffic in flight");
+    core_reset(CORE_RESET_MIN + pick(8));
+    wait_ports_open();
+    read_status(status);
+    if (!status[1] || status[3]) fail("L2 idle clear", $sformatf("STATUS %h after the core reset", status));
+    wait_cycles(300);
+    write_register(REG_CTRL, 1);
+    wait_cycles(1500);
+    drain("after the core reset");
+    flush_and_idle("core reset");
+  endtask
+
+  // TEST: APB RESET ALONE AND A WINDOW CHANGE (L3)
+  task automatic test_apb_reset_window();
+    logic [31:0]            status;
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    random_traffic();
+    addr = pool_base + 40'h300;
+    read_line(7, HREQ_RDOWN, addr);
+    wait_cycles(1200);
+
+    // APB reset alone in mid-traffic
+    apb_reset(APB_RESET_MIN);
+    check_register(REG_CTRL, 0, 32'h1, "CTRL in the first cycle after an APB reset");
+    check_register(REG_STATUS, 32'h8, 32'h8, "STATUS window bit after an APB reset alone");
+    wait_cycles(1200);
+
+    // window moved in mid-traffic, away from held lines
+    if (lines.exists(addr) && lines[addr].owner == 8) begin
+      lines[addr].truth     = fresh_line(addr, 7);
+      lines[addr].truth_set = 1;
+      lines[addr].dirty     = 1;
+    end
+    configure(pool_base + 40'h1_0000_0000, window_limit, 1);
+    wait_cycles(800);
+    start = cycle;
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_BIRSP, addr, start, 2000, "L3 window", at);
+    wait_cycles(400);
+    write_register(REG_CTRL, 0);
+    wait_cycles(400);
+    configure(window_base, window_limit, 1);
+    wait_cycles(800);
+    drain("APB reset and window");
+    flush_and_idle("APB reset and window");
+  endtask
+
+  // TEST: RESETS AT THEIR MINIMUM LENGTH AND ACROSS APB TRANSFERS (L4)
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] status;
+    int          edges;
+    startup(CORE_RESET_MIN, APB_RESET_MIN);
+    check_register(REG_STATUS, 32'h3, 32'hF, "STATUS after both resets at their minimum length");
+    check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after both resets at their minimum length");
+    configure(window_base, window_limit, 1);
+
+    // the length of a configuration write in pclk cycles
+    write_register(REG_BASE_LOW, window_base[31:0]);
+    edges = u_apb.access_edges + 2;
+    $display("bench: configuration write takes %0d pclk cycles", edges);
+
+    // APB reset in each cycle of a configuration write
+    random_traffic();
+    for (int offset = 0; offset <= edges; offset++) begin
+      fork
+        write_register(REG_LIMIT_LOW, 32'hFFFF_FF00 + 32'(offset));
+        begin
+          repeat (offset) @(posedge pclk);
+          apb_reset(APB_RESET_MIN);
+        end
+      join
+      check_register(REG_LIMIT_LOW, 0, 32'hFFFF_FFFF, "WIN_LIMIT_LO in the first cycle after an APB reset");
+      check_register(REG_STATUS, 32'h8, 32'h8, "STATUS window bit after an APB reset cut a write");
+      configure(window_base, window_limit, 1);
+    end
+
+    // core reset in each cycle of a configuration write
+    for (int offset = 0; offset <= edges; offset++) begin
+      fork
+        write_register(REG_CTRL, 32'h1, 2);
+        begin
+          repeat (offset) @(posedge pclk);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      if (open_edges < 100) begin
+        read_register(REG_STATUS, status, 2);
+        if (!last_error && !last_cut && status[1]) begin
+          fail("L4 core reset", $sformatf("STATUS %h in the first cycle after rst_n rose shows the clear done", status));
+        end
+      end
+      wait_ports_open();
+      read_status(status);
+      if (!status[1]) fail("L4 core reset", $sformatf("STATUS %h after the directory clear", status));
+      core_enable = status[3];
+      write_register(REG_CTRL, 1);
+      check_register(REG_STATUS, 32'h8, 32'h8, "STATUS window bit after a core reset and a new CTRL write");
+      wait_cycles(100);
+    end
+
+    // both resets together in each cycle of a transfer
+    for (int offset = 0; offset <= edges; offset += 2) begin
+      fork
+        write_register(REG_BASE_LOW, 32'h0010_0000, 2);
+        begin
+          repeat (offset) @(posedge pclk);
+          fork
+            core_reset(CORE_RESET_MIN);
+            apb_reset(APB_RESET_MIN);
+          join
+        end
+      join
+      check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL in the first cycle after both resets");
+      wait_ports_open();
+      check_register(REG_STATUS, 32'h2, 32'hA, "STATUS after both resets");
+      configure(window_base, window_limit, 1);
+      wait_cycles(100);
+    end
+    drain("resets");
+    flush_and_idle("resets");
+  endtask
+
+  // TEST: BACK-PRESSURE ON EVERY OUTPUT CHANNEL (R5)
+  task automatic test_backpressure();
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    random_traffic();
+    ready_toggle = 1;
+    wait_cycles(2500);
+    ready_toggle   = 0;
+    ready_percent  = '{50, 50, 50, 50, 50};
+    stall_period   = 500;
+    stall_length   = 180;
+    stall_expected = 1;
+    wait_cycles(2000);
+    stall_period   = 0;
+    stall_expected = 0;
+    ready_percent  = '{100, 100, 100, 100, 100};
+    drain("back-pressure");
+    flush_and_idle("back-pressure");
+  endtask
+
+  // TEST: RANDOM MIX
+  task automatic test_random();
+    startup(16, 6);
+    configure(window_base, window_limit, 1);
+    random_traffic();
+    own_percent       = 10 + pick(50);
+    write_percent     = 5 + pick(30);
+    pool_sets         = 4 << pick(4);
+    pool_tags         = 8 + pick(40);
+    bisnp_percent     = 10 + pick(60);
+    bad_group_percent = pick(3);
+    ack_first_percent = pick(100);
+    cmp_delay_max     = 4 + pick(60);
+    drs_delay_max     = 4 + pick(80);
+    for (int channel = 0; channel < 5; channel++) ready_percent[channel] = 40 + pick(61);
+    if (seed % 2 == 0) begin
+      stall_period   = 700;
+      stall_length   = 250;
+      stall_expected = 1;
+    end
+    wait_cycles(4000);
+    stall_period   = 0;
+    stall_expected = 0;
+    ready_percent  = '{100, 100, 100, 100, 100};
+    drain("random");
+    flush_and_idle("random");
+  endtask
+
+  // RUN
+  initial begin
+    #0.001;
+    $display("bench: test %s seed %0d clk %0.3f ns pclk phase %0.3f ns", test, seed, period_ns, pclk_phase_ns);
+    case (test)
+      "apb_regs":         begin max_cycles = 40000;  test_apb_registers();    end
+      "bisnp_latency":    begin max_cycles = 10000;  test_bisnp_latency();    end
+      "workload":         begin max_cycles = 60000;  test_workload();         end
+      "conflicts":        begin max_cycles = 60000;  test_conflicts();        end
+      "full_set":         begin max_cycles = 60000;  test_full_set();         end
+      "ecc":              begin max_cycles = 60000;  test_ecc();              end
+      "core_reset":       begin max_cycles = 60000;  test_core_reset();       end
+      "apb_reset_window": begin max_cycles = 60000;  test_apb_reset_window(); end
+      "resets":           begin max_cycles = 100000; test_resets();           end
+      "backpressure":     begin max_cycles = 60000;  test_backpressure();     end
+      "random":           begin max_cycles = 60000;  test_random();           end
+      default: fail("bench", $sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
