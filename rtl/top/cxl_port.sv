@@ -386,15 +386,31 @@ module cxl_port
               | m2s_birsp_valid
               | m2s_rwd_valid;
 
+  // CHECK ENABLE
+  // From a random start the port runs for a few cycles before the synchronized reset reaches it, so the checks
+  // wait for the first reset. The flag feeds only the assertions and leaves no cell after synthesis.
+  bit reset_seen;
+  logic checks_on;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n & reset_seen;
+
   // CREDIT CHECKS
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) mr_valid[b] |-> mr_room[b]);
+    assert property (@(posedge clk) disable iff (!checks_on) mr_valid[b] |-> mr_room[b]);
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_rsp_check
-    assert property (@(posedge clk) disable iff (!rst_n) rsp_in_valid[s] |-> rsp_room[s]);
+    assert property (@(posedge clk) disable iff (!checks_on) rsp_in_valid[s] |-> rsp_room[s]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) rwd_valid |-> rwd_in_ready);
+  assert property (@(posedge clk) disable iff (!checks_on) rwd_valid |-> rwd_in_ready);
 
 endmodule

@@ -299,6 +299,22 @@ module drs_path
 
   assign busy = arr_valid | half_valid | (count != '0) | hrsp_valid | hd_valid_q;
 
+  // CHECK ENABLE
+  // From a random start the port runs for a few cycles before the synchronized reset reaches it, so the checks
+  // wait for the first reset. The flag feeds only the assertions and leaves no cell after synthesis.
+  bit reset_seen;
+  logic checks_on;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n & reset_seen;
+
   // CHECKS
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     logic [SLOTS-1:0] owned;
@@ -306,9 +322,9 @@ module drs_path
       assign owned[s] = slot_valid[s] && !slot_done[s] && slot_bank[s] == BANK_W'(b)
                         && slot_index[s] == dp_index[b];
     end
-    assert property (@(posedge clk) disable iff (!rst_n) dp_valid[b] |-> (owned & complete) != '0);
+    assert property (@(posedge clk) disable iff (!checks_on) dp_valid[b] |-> (owned & complete) != '0);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) release_head |-> !(half_valid && half_slot == rd_ptr));
+  assert property (@(posedge clk) disable iff (!checks_on) release_head |-> !(half_valid && half_slot == rd_ptr));
 
 endmodule
