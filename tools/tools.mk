@@ -100,3 +100,4 @@ include $(ILEX_ROOT)/tools/top.mk
 include $(ILEX_ROOT)/tools/eqcheck.mk
 include $(ILEX_ROOT)/tools/xcheck.mk
 include $(ILEX_ROOT)/tools/checks.mk
+include $(ILEX_ROOT)/tools/scansim.mk
