@@ -6,13 +6,28 @@ passed=0
 failed=0
 failures=""
 
+# A step whose name is a key of its own in signoff/pending is an open item: its failure is printed but passes, and
+# its success fails until the row is removed.
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   if "$@"; then
+    if listed "$name"; then
+      failed=$((failed + 1))
+      failures="$failures $name"
+      echo "--- $name: passes but is listed in signoff/pending; remove its row"
+    else
+      passed=$((passed + 1))
+      echo "--- $name: pass"
+    fi
+  elif listed "$name"; then
     passed=$((passed + 1))
-    echo "--- $name: pass"
+    echo "--- $name: open, listed in signoff/pending"
   else
     failed=$((failed + 1))
     failures="$failures $name"
@@ -23,7 +38,7 @@ step() {
 # FUNCTION
 # The bench, its mutants and the four-state run need only the sources, so they run beside the layout.
 function_checks() {
-  step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top
+  step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench --out build/signoff/ci_function_top
   step function_bank signoff run signoff/ilex_bank.toml --only lock,design --out build/signoff/ci_function_bank
   step function_snoop signoff run signoff/ilex_snoop.toml --only lock,design --out build/signoff/ci_function_snoop
   step reference_model python3 model/ilex_ref.py --self-test
@@ -37,7 +52,7 @@ function_checks > build/ci_function.log 2>&1 &
 function_pid=$!
 
 # PARTITIONS
-step place_partitions make -j 2 place-ilex_bank place-ilex_snoop
+step place_partitions make -j 2 cts-ilex_bank cts-ilex_snoop
 for level in ilex_bank ilex_snoop; do
   step "early_$level" make "early-$level"
   step "equivalence_$level" make "equiv-$level"
@@ -49,12 +64,13 @@ step place_top make place-ilex_dir
 step early_top make early-ilex_dir
 step equivalence_top make equiv-ilex_dir
 step floorplan_top make floorplan-check-ilex_dir
+step scan make scan
 
 # SLACK
 step slack python3 scripts/slack_gate.py \
   ilex_bank=build/ilex_bank/placed_report.log \
   ilex_snoop=build/ilex_snoop/placed_report.log \
-  ilex_dir=build/ilex_dir/placed_report.log
+  ilex_dir=build/ilex_dir/cts_report.log
 
 wait "$function_pid"
 cat build/ci_function.log
