@@ -81,7 +81,7 @@ high while no way of any set is in state S, A or T.
 Snoop engine (``ilex_snoop``)
 -----------------------------
 
-Scan: ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``. The engine holds the top's ``snp_req_`` and ``snp_rsp_`` ports
+Scan: ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``. The engine holds the top's ``snp_req_`` and ``snp_rsp_`` ports
 itself, with their port flops at its east edge.
 
 .. list-table::

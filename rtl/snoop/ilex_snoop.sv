@@ -8,8 +8,8 @@ module ilex_snoop
 
   // SCAN
   input  logic                              scan_en,
-  input  logic [5:0]                        scan_in,
-  output logic [5:0]                        scan_out,
+  input  logic [6:0]                        scan_in,
+  output logic [6:0]                        scan_out,
 
   // SNOOP JOBS, ONE PORT A BANK
   input  logic [BANKS-1:0]                  sj_valid,

@@ -8,8 +8,8 @@ module ilex_dir
   input  logic                    rst_n,
   input  logic                    presetn,
   input  logic                    scan_en,
-  input  logic [43:0]             scan_in,
-  output logic [43:0]             scan_out,
+  input  logic [49:0]             scan_in,
+  output logic [49:0]             scan_out,
 
   // HOST READ REQUEST
   input  logic                    hreq_valid,
@@ -269,8 +269,8 @@ module ilex_dir
   logic [GROUPS-1:0]                     snoop_cu_presence;
   logic                                  snoop_st_busy;
 
-  // The top's own chains (38 to 43) are stitched after placement.
-  assign scan_out[43:38] = '0;
+  // The top's own chains (39 to 49) are stitched after placement.
+  assign scan_out[49:39] = '0;
 
   // RESETS
   reset_sync u_reset_sync (
@@ -887,8 +887,8 @@ module ilex_dir
     .rst_n          (part_rst_n[4]),
     .dir_ready      (core_ready),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[37:32]),
-    .scan_out       (scan_out[37:32]),
+    .scan_in        (scan_in[38:32]),
+    .scan_out       (scan_out[38:32]),
     .sj_valid       (snoop_sj_valid),
     .sj_slot        (snoop_sj_slot),
     .sj_kind        (snoop_sj_kind),
