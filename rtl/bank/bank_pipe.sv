@@ -71,8 +71,6 @@ module bank_pipe
   input  logic                   read_line_hit,
   input  logic [INDEX_W-1:0]     read_line_index,
   input  logic [WAYS-1:0]        read_inflight_ways,
-  input  logic                   read_set_blocker_valid,
-  input  logic [INDEX_W-1:0]     read_set_blocker_index,
   input  logic                   bisnp_active_hit,
   input  logic [INDEX_W-1:0]     bisnp_active_index,
   input  logic                   bisnp_active_out,
@@ -81,6 +79,7 @@ module bank_pipe
   input  logic [INDEX_W-1:0]     tracker_free_index,
   input  logic                   retire_valid,
   input  logic [INDEX_W-1:0]     retire_index,
+  input  logic [SET_W-1:0]       retire_set,
 
   // tracker updates
   output logic                   cu_wake,
@@ -247,6 +246,7 @@ module bank_pipe
   logic [2:0]             port_a_q;
   logic [2:0]             port_b_q;
   logic [SLOT_W-1:0]      cu_slot_q;
+  logic                   b_consumed;
 
   // ARBITRATION
   logic                   b_present;
@@ -306,8 +306,6 @@ module bank_pipe
   logic                   op_line_hit;
   logic [INDEX_W-1:0]     op_line_index;
   logic [WAYS-1:0]        op_inflight;
-  logic                   op_set_blocker_valid;
-  logic [INDEX_W-1:0]     op_set_blocker_index;
   logic                   op_slot_ok;
   logic [SLOT_W-1:0]      op_slot;
   logic                   op_open;
@@ -346,7 +344,6 @@ module bank_pipe
   logic                   hit_state_a;
   logic                   hit_targets_any;
   logic [GROUPS-1:0]      hit_presence;
-  logic [WAY_W-1:0]       hit_index;
   logic [WAY_W-1:0]       target_index;
   logic [GROUPS-1:0]      target_presence;
   logic [DIR_TAG_W-1:0]   target_tag;
@@ -411,6 +408,10 @@ module bank_pipe
 
   assign wt_probe_set = bisnp_addr[9:2];
 
+  // A BISnp that parks or waits leaves its port without a slot, so the next cycle may arbitrate again. The match
+  // registered beside it then belongs to the BISnp that left, and is dropped.
+  assign b_consumed = (port_b == PORT_QUEUE) & bq_pop | (port_b == PORT_REPLAY) & rq_pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_a_q  <= PORT_NONE;
@@ -418,7 +419,7 @@ module bank_pipe
       cu_slot_q <= '0;
     end else begin
       port_a_q  <= port_a;
-      port_b_q  <= port_b;
+      port_b_q  <= b_consumed ? PORT_NONE : port_b;
       cu_slot_q <= cu_pending_slot;
     end
   end
@@ -606,8 +607,6 @@ module bank_pipe
     op_line_hit          <= read_line_hit & grant_hq;
     op_line_index        <= read_line_index;
     op_inflight          <= read_inflight_ways;
-    op_set_blocker_valid <= read_set_blocker_valid;
-    op_set_blocker_index <= read_set_blocker_index;
     op_slot_ok           <= slot_free_any;
     op_slot              <= slot_free;
     op_open              <= open_busy & (next_addr == open_addr);
@@ -656,11 +655,9 @@ module bank_pipe
 
   always_comb begin
     hit_presence = '0;
-    hit_index    = '0;
     for (int w = 0; w < WAYS; w++) begin
       if (way_hit[w]) begin
         hit_presence = hit_presence | way_presence[w];
-        hit_index    = hit_index | WAY_W'(w);
       end
     end
   end
@@ -680,14 +677,14 @@ module bank_pipe
   assign stage_capture = err_go;
   assign decide        = (l_stage & ~err_go) | f_stage;
 
-  // A blocking entry that retired after the match sends the read straight to the replay queue.
+  // A retirement after the match that would have released the read sends it straight to the replay queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_gone <= 1'b0;
       set_gone  <= 1'b0;
     end else if (l_stage) begin
       line_gone <= retire_valid & (retire_index == op_line_index);
-      set_gone  <= retire_valid & (retire_index == op_set_blocker_index);
+      set_gone  <= retire_valid & (retire_set == op_addr[9:2]);
     end
   end
 
@@ -773,10 +770,6 @@ module bank_pipe
           end else begin
             read_wait_kind = WAIT_SLOT;
           end
-        end else if (op_set_blocker_valid) begin
-          read_wait       = 1'b1;
-          read_wait_kind  = WAIT_ENTRY;
-          read_wait_index = op_set_blocker_index;
         end else begin
           read_wait = 1'b1;
         end
@@ -906,12 +899,10 @@ module bank_pipe
     upd_replay     = 1'b0;
     upd_wait       = read_wait;
     if (read_wait & (read_wait_kind == WAIT_ENTRY)) begin
-      if (retire_valid & (retire_index == read_wait_index)) begin
-        upd_replay = 1'b1;
-      end
-      if (f_stage & (op_line_hit ? line_gone : set_gone)) begin
-        upd_replay = 1'b1;
-      end
+      upd_replay = (retire_valid & (retire_index == read_wait_index)) | (f_stage & line_gone);
+    end
+    if (read_wait & (read_wait_kind == WAIT_SET)) begin
+      upd_replay = (retire_valid & (retire_set == op_addr[9:2])) | (f_stage & set_gone);
     end
     if (upd_replay) begin
       upd_wait = 1'b0;

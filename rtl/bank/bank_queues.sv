@@ -173,8 +173,9 @@ module bank_queues
     end
   end
 
-  // A released BISnp holds one free entry from its fetch until it leaves the replay register, so that it can always
-  // wait in the table. Without this the register and a full table of woken entries block each other.
+  // BISnps from the queue leave one entry spare, and a released BISnp holds that entry from its fetch until it leaves
+  // the replay register. Queue BISnps may wait in the table for a parked one, so without the spare a full table and
+  // the parked BISnps it waits for block each other.
   always_comb begin
     free_count = '0;
     for (int i = 0; i < TABLE_DEPTH; i++) begin
@@ -184,7 +185,7 @@ module bank_queues
 
   assign replay_reserve     = (rq_valid & rq_bisnp & ~rq_from_table) | fetch_inflight_bisnp;
   assign wt_free_any        = ~table_full;
-  assign wt_space           = free_count > 4'(replay_reserve);
+  assign wt_space           = free_count > 4'(replay_reserve) + 4'd1;
   assign fetch_bisnp_enable = free_count > 4'(wt_pipe_reserve);
   assign wt_busy  = |table_valid;
 
@@ -320,7 +321,16 @@ module bank_queues
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rq_gclk;
+
+  ilex_clock_gate u_rq_gate (
+    .clk     (clk),
+    .en      (fetch_valid | table_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (rq_gclk)
+  );
+
+  always_ff @(posedge rq_gclk) begin
     if (fetch_valid) begin
       rq_bisnp      <= fetch_bisnp;
       rq_from_table <= 1'b0;
@@ -332,7 +342,7 @@ module bank_queues
       rq_tag        <= fetch_tag;
       rq_keep       <= fetch_keep;
       rq_prior      <= fetch_prior;
-    end else if (table_load) begin
+    end else begin
       rq_bisnp      <= 1'b1;
       rq_from_table <= 1'b1;
       rq_index      <= INDEX_W'(load_index);

@@ -1,4 +1,4 @@
-// SEC-DED check bits of one directory entry: Hamming over the 57 data bits and an overall parity bit.
+// SEC-DED check bits of one directory entry, a Hamming code over the 57 data bits and an overall parity bit.
 module dir_ecc_enc (
   input  logic [56:0] data,
   output logic [6:0]  check

@@ -1,4 +1,4 @@
-// Directory clear after reset: one set of all eight ways per cycle.
+// Directory clear after reset, one set of all eight ways per cycle.
 module dir_init
   import ilex_pkg::*;
 (

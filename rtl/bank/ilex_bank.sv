@@ -266,8 +266,6 @@ module ilex_bank
   logic                   read_line_hit;
   logic [INDEX_W-1:0]     read_line_index;
   logic [WAYS-1:0]        read_inflight_ways;
-  logic                   read_set_blocker_valid;
-  logic [INDEX_W-1:0]     read_set_blocker_index;
   logic                   bisnp_active_hit;
   logic [INDEX_W-1:0]     bisnp_active_index;
   logic                   bisnp_active_out;
@@ -302,6 +300,7 @@ module ilex_bank
   logic [INDEX_W-1:0]     unpark_index;
   logic                   retire_valid;
   logic [INDEX_W-1:0]     retire_index;
+  logic [SET_W-1:0]       retire_set;
 
   tracker #(
     .DEPTH (TRACKER_DEPTH)
@@ -318,8 +317,6 @@ module ilex_bank
     .read_line_hit          (read_line_hit),
     .read_line_index        (read_line_index),
     .read_inflight_ways     (read_inflight_ways),
-    .read_set_blocker_valid (read_set_blocker_valid),
-    .read_set_blocker_index (read_set_blocker_index),
     .bisnp_active_hit       (bisnp_active_hit),
     .bisnp_active_index     (bisnp_active_index),
     .bisnp_active_out       (bisnp_active_out),
@@ -354,6 +351,7 @@ module ilex_bank
     .unpark_index           (unpark_index),
     .retire_valid           (retire_valid),
     .retire_index           (retire_index),
+    .retire_set             (retire_set),
     .nd_valid               (nd_valid),
     .nd_opcode              (nd_opcode),
     .nd_index               (nd_index),
@@ -611,8 +609,6 @@ module ilex_bank
     .read_line_hit          (read_line_hit),
     .read_line_index        (read_line_index),
     .read_inflight_ways     (read_inflight_ways),
-    .read_set_blocker_valid (read_set_blocker_valid),
-    .read_set_blocker_index (read_set_blocker_index),
     .bisnp_active_hit       (bisnp_active_hit),
     .bisnp_active_index     (bisnp_active_index),
     .bisnp_active_out       (bisnp_active_out),
@@ -621,6 +617,7 @@ module ilex_bank
     .tracker_free_index     (tracker_free_index),
     .retire_valid           (retire_valid),
     .retire_index           (retire_index),
+    .retire_set             (retire_set),
     .cu_wake                (cu_wake),
     .upd_valid              (upd_valid),
     .upd_alloc              (upd_alloc),

@@ -1,4 +1,4 @@
-// Tracker of the bank's reads: entry state, the two match ports, parked BISnps, retirement and the payload file.
+// Tracker of the bank's reads, with entry state, two match ports, parked BISnps, retirement and the payload file.
 module tracker
   import ilex_pkg::*;
 #(
@@ -20,8 +20,6 @@ module tracker
   output logic                   read_line_hit,
   output logic [INDEX_W-1:0]     read_line_index,
   output logic [WAYS-1:0]        read_inflight_ways,
-  output logic                   read_set_blocker_valid,
-  output logic [INDEX_W-1:0]     read_set_blocker_index,
   output logic                   bisnp_active_hit,
   output logic [INDEX_W-1:0]     bisnp_active_index,
   output logic                   bisnp_active_out,
@@ -64,6 +62,7 @@ module tracker
   // retirement, the cycle after the entry is freed
   output logic                   retire_valid,
   output logic [INDEX_W-1:0]     retire_index,
+  output logic [SET_W-1:0]       retire_set,
 
   // device and response events
   input  logic                   nd_valid,
@@ -100,6 +99,8 @@ module tracker
   localparam logic [1:0] PHASE_OUT  = 2'd1;   // MemRd sent, Cmp not arrived
   localparam logic [1:0] PHASE_CMP  = 2'd2;   // Cmp arrived, hrsp_ not taken
   localparam logic [1:0] PHASE_DONE = 2'd3;   // hrsp_ taken
+
+  localparam int          PICK_W     = $clog2(DEPTH);   // index bits that address an entry
 
   localparam logic [1:0] WAIT_ENTRY = 2'd0;
   localparam logic [1:0] WAIT_SET   = 2'd1;
@@ -154,6 +155,7 @@ module tracker
 
   logic                   retire_any;
   logic [INDEX_W-1:0]     retire_pick;
+  logic [SET_W-1:0]       entry_set [DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,9 +242,11 @@ module tracker
     assign tail_clear_hit = upd_tail_clear & (upd_tail_index == INDEX_W'(e));
 
     // WAKE
+    // A read waiting on its set replays at a completion update or a retirement in that set, which may free a way.
     assign wake = valid_q & waiting_q & (
                     ((wait_kind_q == WAIT_ENTRY) & retire_valid & (wait_index_q == retire_index)) |
                     (cu_wake & (wait_kind_q == WAIT_SET) & (read_set_q[e] | (fresh_read_set & (fresh_index == INDEX_W'(e))))) |
+                    (retire_valid & (wait_kind_q == WAIT_SET) & (addr_q[9:2] == retire_set)) |
                     (cu_wake & (wait_kind_q == WAIT_SLOT)));
 
     // PARKED BISNP RELEASE
@@ -399,6 +403,7 @@ module tracker
 
     // VIEW
     assign valid[e]           = valid_q;
+    assign entry_set[e]       = addr_q[9:2];
     assign phase_wait[e]      = (phase_q == PHASE_WAIT);
     assign phase_out[e]       = (phase_q == PHASE_OUT);
     assign phase_cmp[e]       = (phase_q == PHASE_CMP) | (phase_q == PHASE_DONE);
@@ -444,11 +449,8 @@ module tracker
   always_comb begin
     logic [DEPTH-1:0] line;
     logic [DEPTH-1:0] inflight;
-    logic             seen;
-    read_line_index        = '0;
-    read_inflight_ways     = '0;
-    read_set_blocker_index = '0;
-    seen                   = 1'b0;
+    read_line_index    = '0;
+    read_inflight_ways = '0;
     line     = read_line_q & valid & tail;
     inflight = read_set_q & valid & has_way & ~phase_wait;
     for (int e = 0; e < DEPTH; e++) begin
@@ -459,22 +461,12 @@ module tracker
         read_inflight_ways[way[e]] = 1'b1;
       end
     end
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (inflight[e]) begin
-        read_set_blocker_index = INDEX_W'(e);
-        seen                   = 1'b1;
-      end
-    end
-    read_line_hit          = fresh_read_line | (|line);
-    read_set_blocker_valid = seen | (fresh_read_set & fresh_out);
+    read_line_hit = fresh_read_line | (|line);
     if (fresh_read_line) begin
       read_line_index = fresh_index;
     end
     if (fresh_read_set & fresh_out) begin
       read_inflight_ways[fresh_way] = 1'b1;
-      if (!seen) begin
-        read_set_blocker_index = fresh_index;
-      end
     end
   end
 
@@ -485,7 +477,7 @@ module tracker
     logic [DEPTH-1:0] out;
     matched = bisnp_line_q & valid;
     if (bisnp_self_valid_q) begin
-      matched[bisnp_self_index_q] = 1'b0;
+      matched[bisnp_self_index_q[PICK_W-1:0]] = 1'b0;
     end
     active = matched & (phase_out | (phase_cmp & ~phase_done));
     out    = matched & phase_out;
@@ -528,7 +520,7 @@ module tracker
       end
     end
     if (retire_any) begin
-      retire_now[retire_pick] = 1'b1;
+      retire_now[retire_pick[PICK_W-1:0]] = 1'b1;
     end
   end
 
@@ -536,9 +528,11 @@ module tracker
     if (!rst_n) begin
       retire_valid <= 1'b0;
       retire_index <= '0;
+      retire_set   <= '0;
     end else begin
       retire_valid <= retire_any;
       retire_index <= retire_pick;
+      retire_set   <= entry_set[retire_pick[PICK_W-1:0]];
     end
   end
 
@@ -584,7 +578,7 @@ module tracker
     .count     ()
   );
 
-  assign dp_read = dr_pending & phase_cmp[dr_head];
+  assign dp_read = dr_pending & phase_cmp[dr_head[PICK_W-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -598,7 +592,7 @@ module tracker
 
   always_ff @(posedge clk) begin
     dp_stage_index     <= dr_head;
-    dp_stage_exclusive <= exclusive[dr_head];
+    dp_stage_exclusive <= exclusive[dr_head[PICK_W-1:0]];
   end
 
   // Only a RdOwn completed with Cmp-E is answered exclusive.
@@ -629,12 +623,12 @@ module tracker
   always_comb begin
     fetch_hit = '0;
     if (fetch_start) begin
-      fetch_hit[fetch_pick] = 1'b1;
+      fetch_hit[fetch_pick[PICK_W-1:0]] = 1'b1;
     end
   end
 
   assign fetch_start = fetch_enable & fetch_any & ~dp_read;
-  assign fetch_start_bisnp = release_pending[fetch_pick];
+  assign fetch_start_bisnp = release_pending[fetch_pick[PICK_W-1:0]];
   assign rf_read     = dp_read | fetch_start;
   assign rf_raddr    = dp_read ? dr_head : fetch_pick;
 
@@ -648,12 +642,12 @@ module tracker
 
   always_ff @(posedge clk) begin
     if (fetch_start) begin
-      fetch_bisnp  <= release_pending[fetch_pick];
+      fetch_bisnp  <= release_pending[fetch_pick[PICK_W-1:0]];
       fetch_index  <= fetch_pick;
-      fetch_opcode <= parked_opcode[fetch_pick];
-      fetch_tag    <= parked_tag[fetch_pick];
-      fetch_keep   <= keep[fetch_pick];
-      fetch_prior  <= prior[fetch_pick];
+      fetch_opcode <= parked_opcode[fetch_pick[PICK_W-1:0]];
+      fetch_tag    <= parked_tag[fetch_pick[PICK_W-1:0]];
+      fetch_keep   <= keep[fetch_pick[PICK_W-1:0]];
+      fetch_prior  <= prior[fetch_pick[PICK_W-1:0]];
     end
   end
 

@@ -1,4 +1,4 @@
-// Way choice for a read miss: the lowest invalid way, else an LFSR pick among stable ways with no read in flight.
+// Way choice for a read miss, the lowest invalid way or else an LFSR pick among stable ways with no read in flight.
 module victim_select
   import ilex_pkg::*;
 (
