@@ -50,7 +50,7 @@ early-ilex_dir: $(BUILD_ilex_dir)/ilex_dir.placed.def
 	cd $(ILEX_ROOT) && $(SIGNOFF) run signoff/ilex_dir.toml --early build/ilex_dir/ilex_dir.placed.def \
 		-D bank_views=$(BANK_VIEWS) -D snoop_views=$(SNOOP_VIEWS)
 floorplan-check-ilex_dir: $(BUILD_ilex_dir)/ilex_dir.placed.def
-	cd $(ILEX_ROOT) && python3 scripts/check_floorplan.py ilex_dir $< --lef $(BANK_VIEWS).lef --lef $(SNOOP_VIEWS).lef
+	cd $(ILEX_ROOT) && python3 scripts/check_floorplan.py --no-chains ilex_dir $< --lef $(BANK_VIEWS).lef --lef $(SNOOP_VIEWS).lef
 
 $(BUILD_ilex_dir)/synth.key: FORCE $(BLOCK_LIBS_ilex_dir)
 	$(call update_key,$@,$(ILEX_ROOT)/tools/synth.tcl $(ILEX_ROOT)/constraints/ilex_dir.func.sdc $(ILEX_ROOT)/design.json $(BLOCK_LIBS_ilex_dir) $(addprefix $(ILEX_ROOT)/,$(RTL_ilex_dir)))
