@@ -67,8 +67,8 @@ set_input_delay {*}$outside -min 0 $writeback_in
 set_output_delay {*}$outside -max $output_budget $writeback_out
 set_output_delay {*}$outside -min 0 $writeback_out
 
-# BIRSP, COMPLETION UPDATES, STATUS AND RESET
-set result_in [get_ports {er_credit rst_n}]
+# BIRSP, COMPLETION UPDATES, STATUS, RESET AND DIRECTORY READY
+set result_in [get_ports {er_credit rst_n dir_ready}]
 set result_out [get_ports -filter "direction == output" {er_* cu_* st_*}]
 set_input_delay {*}$outside -max $input_budget $result_in
 set_input_delay {*}$outside -min 0 $result_in

@@ -36,7 +36,7 @@ set_load 10 [get_ports -filter "direction == output" snp_*]
 # PORT BUDGETS
 # Shift runs at 10 ns, and every port gets half of it.
 set outside [at_mean_arrival clk]
-set inputs [get_ports -filter "direction == input" {sj_* snp_* wb_* wc_* er_* rst_n scan_en scan_in[*]}]
+set inputs [get_ports -filter "direction == input" {sj_* snp_* wb_* wc_* er_* rst_n dir_ready scan_en scan_in[*]}]
 set outputs [get_ports -filter "direction == output" {snp_* wb_* er_* cu_* st_* scan_out[*]}]
 set_input_delay {*}$outside -max [expr {$period / 2}] $inputs
 set_input_delay {*}$outside -min 0 $inputs

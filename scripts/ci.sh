@@ -52,11 +52,25 @@ function_checks > build/ci_function.log 2>&1 &
 function_pid=$!
 
 # PARTITIONS
-step place_partitions make -j 2 cts-ilex_bank cts-ilex_snoop
+# Two make processes, not one with -j, so that each stock flow keeps its own job slots.
+partitions() {
+  make cts-ilex_bank > build/ci_cts_ilex_bank.log 2>&1 &
+  local bank=$!
+  make cts-ilex_snoop > build/ci_cts_ilex_snoop.log 2>&1 &
+  local snoop=$!
+  local status=0
+  wait "$bank" || status=1
+  wait "$snoop" || status=1
+  tail -n 15 build/ci_cts_ilex_bank.log build/ci_cts_ilex_snoop.log
+  return "$status"
+}
+
+step place_partitions partitions
 for level in ilex_bank ilex_snoop; do
   step "early_$level" make "early-$level"
   step "equivalence_$level" make "equiv-$level"
-  step "floorplan_$level" python3 scripts/check_floorplan.py "$level" "build/$level/$level.placed.def"
+  # Chains are traced by the scan step.
+  step "floorplan_$level" python3 scripts/check_floorplan.py --no-chains "$level" "build/$level/$level.placed.def"
 done
 
 # TOP
