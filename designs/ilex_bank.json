@@ -6,6 +6,7 @@
     "rtl/common/ilex_sram_256x64.sv",
     "rtl/common/ilex_rf_128x64.sv",
     "rtl/bank/bank_fifo.sv",
+    "rtl/bank/bank_pick.sv",
     "rtl/bank/bank_queues.sv",
     "rtl/bank/dir_ecc_enc.sv",
     "rtl/bank/dir_ecc_dec.sv",

@@ -34,8 +34,9 @@ Units
      - The clear after reset and the flush walk
    * - ``bank_counters``
      - ``st_ops``, ECC counts and events, and the count of ways in S, A or T
-   * - ``dir_ecc_enc``, ``dir_ecc_dec``, ``bank_fifo``
-     - SEC-DED encoder and decoder, and the queue used for the host-read, BISnp, DRS and M2S Req queues
+   * - ``dir_ecc_enc``, ``dir_ecc_dec``, ``bank_fifo``, ``bank_pick``
+     - SEC-DED encoder and decoder, the queue used for the host-read, BISnp, DRS and M2S Req queues, and the
+       lowest-index pick (prefix OR, logarithmic depth) used for free entries, retirements, replays and job slots
 
 Pipeline
 --------
@@ -86,7 +87,7 @@ BISnp miss latency
 
 A BISnp that arrives on ``bq_`` at an idle bank is compared on port B in its arrival cycle (cycle 4 of the
 specification's table), arbitrated and read in cycle 5, decided into the BIRsp request flop in cycle 6 and moved to the
-``br_`` flop in cycle 7. The smoke testbench sees ``br_valid`` sampled on the fourth edge after the edge that took
+``br_`` flop in cycle 7, so ``br_valid`` is first sampled high on the fourth edge after the edge that took
 ``bq_valid``. A corrected error adds one cycle.
 
 Tracker
@@ -281,10 +282,11 @@ Timing structure
 - Match broadcast: the candidate is a two-level mux of flops (or the ``bq_`` input) that drives 40 bits into both ports
   of every entry. Each entry's compare ends in a flop, and the hit is combined with live state only in the next cycle.
 - Write enables: raw SRAM data, a 2:1 mux with the corrected register, the 30-bit tag compare and the state decode stay
-  inside the way. Only hit, state class, error and a few flags per way reach the decision, and only the eight enables
-  go back. The syndromes run beside the compare and join as one error flag at the last gate of each enable.
-- The way's write word depends on its own data and on operation registers, except the choice of the poisoned fill word,
-  which takes one global flag.
+  inside the way. Each way has its own copy of the fix-cycle flag, which selects that mux. Only hit, state class,
+  error and a few flags per way reach the decision, and only the eight enables go back. The syndromes run beside the
+  compare and join as one error flag at the last gate of each enable.
+- The way's write word depends on its own data and on operation registers, except the choice of the poisoned fill word
+  (one global flag) and, in the fix cycle only, whether the way is the decision's target.
 
 Decisions
 ---------

@@ -12,7 +12,6 @@ module dir_way
   input  logic [SET_W-1:0]     addr,
 
   // pipeline stage
-  input  logic                 fix,           // decision cycle after an ECC error
   input  logic                 capture,       // lookup found an error somewhere in the set
   input  logic                 target,        // decision way in the fix cycle
 
@@ -58,6 +57,7 @@ module dir_way
   logic [ENTRY_W-1:0]   corrected_q;
   logic                 single_q;
   logic                 double_q;
+  logic                 fix;           // decision cycle after an ECC error
   logic                 capture_gclk;
   logic [ENTRY_W-1:0]   base;
   logic [STATE_W-1:0]   state;
@@ -103,13 +103,18 @@ module dir_way
     corrected_q <= raw_corrected;
   end
 
+  // Each way keeps its own copy of the fix-cycle flag, which selects all 64 bits of its entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fix      <= 1'b0;
       single_q <= 1'b0;
       double_q <= 1'b0;
-    end else if (capture) begin
-      single_q <= raw_single;
-      double_q <= raw_double;
+    end else begin
+      fix <= capture;
+      if (capture) begin
+        single_q <= raw_single;
+        double_q <= raw_double;
+      end
     end
   end
 
@@ -168,10 +173,13 @@ module dir_way
   assign poison_word = {poison_check, {GROUPS{1'b0}}, DIR_POISONED, {DIR_TAG_W{1'b0}}};
 
   // WRITE WORD
-  assign fill_select = kind_init | (kind_read & ~hit & free);
+  assign fill_select = kind_read & ~hit & free;
 
+  // The clear comes first, so that the unknown words of a memory that was never written can't reach its write data.
   always_comb begin
-    if (bad) begin
+    if (kind_init) begin
+      wdata = fill_word;
+    end else if (bad) begin
       wdata = poison_word;
     end else if (fix & ~target) begin
       wdata = base;

@@ -515,7 +515,6 @@ module ilex_bank
       .read             (sram_read),
       .write            (sram_write[w]),
       .addr             (sram_addr),
-      .fix              (stage_fix),
       .capture          (stage_capture),
       .target           (fix_target[w]),
       .op_tag           (op_tag),

@@ -174,26 +174,25 @@ module job_slots
   end
 
   // PICKS
-  always_comb begin
-    logic seen_free;
-    logic seen_pending;
-    free_slot    = '0;
-    pending_slot = '0;
-    seen_free    = 1'b0;
-    seen_pending = 1'b0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!busy[s]) begin
-        free_slot = SLOT_W'(s);
-        seen_free = 1'b1;
-      end
-      if (pending[s]) begin
-        pending_slot = SLOT_W'(s);
-        seen_pending = 1'b1;
-      end
-    end
-    free_any    = seen_free;
-    pending_any = seen_pending;
-  end
+  bank_pick #(
+    .N (SLOTS),
+    .W (SLOT_W)
+  ) u_free_pick (
+    .request (~busy),
+    .any     (free_any),
+    .onehot  (),
+    .index   (free_slot)
+  );
+
+  bank_pick #(
+    .N (SLOTS),
+    .W (SLOT_W)
+  ) u_pending_pick (
+    .request (pending),
+    .any     (pending_any),
+    .onehot  (),
+    .index   (pending_slot)
+  );
 
   assign pending_set   = set_q[pending_slot];
   assign take_set      = set_q[take_slot];

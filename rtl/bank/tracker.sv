@@ -120,6 +120,7 @@ module tracker
   logic [DEPTH-1:0]       parked;
   logic [DEPTH-1:0]       keep;
   logic [DEPTH-1:0]       release_pending;
+  logic [DEPTH-1:0]       fetched;
   logic [DEPTH-1:0]       replay_pending;
   logic [DEPTH-1:0]       can_retire;
   logic [DEPTH-1:0]       retire_now;
@@ -156,6 +157,7 @@ module tracker
   logic                   retire_any;
   logic [INDEX_W-1:0]     retire_pick;
   logic [SET_W-1:0]       entry_set [DEPTH];
+  logic [SET_W-1:0]       retire_set_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,7 +331,7 @@ module tracker
         end else if (release_keep | release_plain) begin
           release_q <= 1'b1;
           keep_q    <= release_keep;
-        end else if (fetch_hit[e]) begin
+        end else if (fetch_hit[e] & release_q) begin
           release_q <= 1'b0;
           fetched_q <= 1'b1;
         end
@@ -416,6 +418,7 @@ module tracker
     assign parked[e]          = parked_q;
     assign keep[e]            = keep_q;
     assign release_pending[e] = release_q;
+    assign fetched[e]         = fetched_q;
     assign replay_pending[e]  = replay_q;
     assign parked_opcode[e]   = opcode_q;
     assign parked_tag[e]      = tag_q;
@@ -496,31 +499,32 @@ module tracker
   end
 
   // FREE ENTRY
-  always_comb begin
-    free_any   = 1'b0;
-    free_index = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
-        free_any   = 1'b1;
-        free_index = INDEX_W'(e);
-      end
-    end
-  end
+  bank_pick #(
+    .N (DEPTH),
+    .W (INDEX_W)
+  ) u_free_pick (
+    .request (~valid),
+    .any     (free_any),
+    .onehot  (),
+    .index   (free_index)
+  );
 
   // RETIREMENT
   // An entry retires after its hrsp_ handshake, with no BIConflictAck outstanding and no BISnp still parked in it.
+  bank_pick #(
+    .N (DEPTH),
+    .W (INDEX_W)
+  ) u_retire_pick (
+    .request (can_retire),
+    .any     (retire_any),
+    .onehot  (retire_now),
+    .index   (retire_pick)
+  );
+
   always_comb begin
-    retire_any  = 1'b0;
-    retire_pick = '0;
-    retire_now  = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (can_retire[e]) begin
-        retire_any  = 1'b1;
-        retire_pick = INDEX_W'(e);
-      end
-    end
-    if (retire_any) begin
-      retire_now[retire_pick[PICK_W-1:0]] = 1'b1;
+    retire_set_next = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      retire_set_next = retire_set_next | (entry_set[e] & {SET_W{retire_now[e]}});
     end
   end
 
@@ -532,7 +536,7 @@ module tracker
     end else begin
       retire_valid <= retire_any;
       retire_index <= retire_pick;
-      retire_set   <= entry_set[retire_pick[PICK_W-1:0]];
+      retire_set   <= retire_set_next;
     end
   end
 
@@ -549,6 +553,7 @@ module tracker
   logic [DEPTH-1:0]       fetch_request;
   logic                   fetch_any;
   logic [INDEX_W-1:0]     fetch_pick;
+  logic [DEPTH-1:0]       fetch_onehot;
 
   ilex_rf_128x64 u_payload (
     .wclk  (clk),
@@ -609,26 +614,20 @@ module tracker
   // The payload file holds the line address, so a replay reads it there and the entries need no address mux.
   assign fetch_request = replay_pending | (release_pending & {DEPTH{fetch_bisnp_enable}});
 
-  always_comb begin
-    fetch_any  = 1'b0;
-    fetch_pick = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (fetch_request[e]) begin
-        fetch_any  = 1'b1;
-        fetch_pick = INDEX_W'(e);
-      end
-    end
-  end
+  bank_pick #(
+    .N (DEPTH),
+    .W (INDEX_W)
+  ) u_fetch_pick (
+    .request (fetch_request),
+    .any     (fetch_any),
+    .onehot  (fetch_onehot),
+    .index   (fetch_pick)
+  );
 
-  always_comb begin
-    fetch_hit = '0;
-    if (fetch_start) begin
-      fetch_hit[fetch_pick[PICK_W-1:0]] = 1'b1;
-    end
-  end
+  assign fetch_hit = fetch_onehot & {DEPTH{fetch_start}};
 
   assign fetch_start = fetch_enable & fetch_any & ~dp_read;
-  assign fetch_start_bisnp = release_pending[fetch_pick[PICK_W-1:0]];
+  assign fetch_start_bisnp = |(fetch_onehot & release_pending);
   assign rf_read     = dp_read | fetch_start;
   assign rf_raddr    = dp_read ? dr_head : fetch_pick;
 
@@ -642,14 +641,16 @@ module tracker
 
   always_ff @(posedge clk) begin
     if (fetch_start) begin
-      fetch_bisnp  <= release_pending[fetch_pick[PICK_W-1:0]];
-      fetch_index  <= fetch_pick;
-      fetch_opcode <= parked_opcode[fetch_pick[PICK_W-1:0]];
-      fetch_tag    <= parked_tag[fetch_pick[PICK_W-1:0]];
-      fetch_keep   <= keep[fetch_pick[PICK_W-1:0]];
-      fetch_prior  <= prior[fetch_pick[PICK_W-1:0]];
+      fetch_index <= fetch_pick;
     end
   end
+
+  // The parked fields of the fetched entry stay put until it leaves, so they are read with the payload file.
+  assign fetch_bisnp  = fetched[fetch_index[PICK_W-1:0]];
+  assign fetch_opcode = parked_opcode[fetch_index[PICK_W-1:0]];
+  assign fetch_tag    = parked_tag[fetch_index[PICK_W-1:0]];
+  assign fetch_keep   = keep[fetch_index[PICK_W-1:0]];
+  assign fetch_prior  = prior[fetch_index[PICK_W-1:0]];
 
   assign fetch_addr  = rf_rdata[55:16];
   assign fetch_group = rf_rdata[14:10];
