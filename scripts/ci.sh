@@ -38,7 +38,7 @@ step() {
 # FUNCTION
 # The bench, its mutants and the four-state run need only the sources, so they run beside the layout.
 function_checks() {
-  step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench --out build/signoff/ci_function_top
+  step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_top
   step function_bank signoff run signoff/ilex_bank.toml --only lock,design --out build/signoff/ci_function_bank
   step function_snoop signoff run signoff/ilex_snoop.toml --only lock,design --out build/signoff/ci_function_snoop
   step reference_model python3 model/ilex_ref.py --self-test
