@@ -24,7 +24,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - high
      - Cmp and BIConflictAck reach the bank on one in-order NDR path, and their order decides early or late.
      - message model, and testbench ``conflicts``, both orders of Cmp and ack, with the DRS delayed past both
-     - message model passes, testbench not run yet
+     - message model passes, testbench passes (run ``bench_first``)
    * - O2
      - With ``hrsp_`` held off, the read's data waits in the top. A replayed BISnp snoops the group before it has the
        line, the group answers miss, and BIRspI returns just before the group gets the line.
@@ -32,7 +32,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - The entry retires on the ``hrsp_`` handshake, and a BISnp that meets a read whose Cmp has arrived waits for that
        handshake. The mesh keeps ``hrsp_`` ahead of a later ``snp_req_`` to the same group.
      - message model, and testbench ``conflicts``, a BISnp during a long ``hrsp_`` stall, before and after the Cmp
-     - message model passes, testbench not run yet
+     - message model passes, testbench passes (run ``bench_first``)
    * - O3
      - A read installs a line in way 7 and waits for memory. A second read finds the set full and the LFSR picks way 7.
        The eviction snoops a group with no copy yet, the way is reused, and the group later holds a line the directory
@@ -41,7 +41,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Tracker entries keep their way, the read match port compares the set, and the victim is never a way with a read
        in flight.
      - message model, and testbench ``full_set``, reads in flight to all ways of a set but one, and to all eight
-     - message model passes, testbench not run yet
+     - message model passes, testbench passes (run ``bench_first``)
    * - O4
      - A read that waits for an eviction at its queue head blocks its bank. The bank's queue in the top fills, and
        ``hreq_ready`` drops for all four banks, giving about 0.13 reads per cycle.
@@ -49,7 +49,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - A waiting read takes a tracker entry and replays on the freeing event. A BISnp on a transient line waits in the
        wait table.
      - testbench ``full_set``, an eviction-heavy stream on one bank while the others' reads flow
-     - not run yet
+     - testbench passes (run ``bench_first``)
    * - O5
      - With a quarter of the BISnps hitting and a tenth of the reads evicting, demand is 2.45 slots per cycle. Counting
        accepted requests caps the figure at 1.63, so the 1.95 target was undefined.
@@ -57,7 +57,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - The figure counts operations of every kind from the banks' counters over APB, checked against the testbench's
        own count, under a stated mix that keeps every bank busy.
      - testbench ``workload`` (``ops_per_cycle``)
-     - not run yet
+     - 1.879 operations a cycle against at least 1.95, missed (run ``bench_first``)
    * - L1
      - A stuck bit makes every lookup of its set show an error, the scrub cannot mend it and the replay reads it again
        forever. A single soft error took 13 cycles, breaking the BISnp bound.
@@ -65,7 +65,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - The lookup registers the corrected entries and the next cycle decides from them. A double error poisons the way,
        which is never allocated, and a BISnp that misses that set's good ways snoops all groups.
      - testbench ``ecc``, single and double errors injected over APB, in the hit way and others, with the latency measured
-     - not run yet
+     - testbench passes (run ``bench_first``)
    * - L2
      - After a core reset alone, a BISnpInv for a line a group holds modified misses and gets BIRspI, and the first new
        read reuses a tag whose old DRS is still on its way.
@@ -73,14 +73,14 @@ and, where it concerns the directory's behaviour, into the reference model.
      - The core's enable resets to off and only a new write turns it on. A core reset in mid-traffic is allowed only
        after the idle bit, and the loss otherwise is stated.
      - testbench ``core_reset``, core reset alone in mid-traffic, with idle set and clear, and an access in the first cycle after the sweep
-     - not run yet
+     - testbench passes (run ``bench_first``)
    * - L3
      - After an APB reset alone the window returns to its reset value, and the next BISnp for a held line gets BIRspI
        without a lookup or is never answered.
      - high
      - BISnps take no window check, and an APB reset leaves the core's copy of the configuration in place.
      - testbench ``apb_reset_window``, APB reset alone and a window change in mid-traffic, with BISnps to held lines
-     - not run yet
+     - testbench passes (run ``bench_first``)
    * - L4
      - Gated flops get a clock only on their enable, which is low in reset. A tracker entry that powers up valid stays
        valid and reads to its address wait forever.
@@ -88,7 +88,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Every gate's enable includes its domain's reset, and each reset's minimum length is derived from the stages it
        must clear.
      - testbench ``resets``, each reset at its minimum length from a random start state, and the four-state simulation
-     - not run yet
+     - testbench passes (run ``bench_first``); four-state run fails on the bank, fixed since (run ``xcheck_first``)
    * - B1
      - Some 1,500 wires cross the middle of the top against about 1,240 free tracks on M4 and M6 in a 36 um strip, and
        the snoop engine blocked the strip's east exit.
@@ -103,13 +103,13 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Each way forms its write word beside its SRAM so only enables cross the bank, and the match vectors are
        registered a cycle ahead with a one-entry compare for the newest allocation.
      - placed timing of the bank at SS with both paths reported
-     - not run yet
+     - bank WNS +4.7 ps at placement (run ``ilex_bank_place_3``)
    * - B3
      - The bank's port band was at most 20 um, the register file is 33.6 um tall, and the tracker needs about 3,100 um2.
      - medium
      - The bank is two columns of four ways, about 100 x 206 um, with the tracker and register file in the south band.
      - bank floorplan and placement density map
-     - not run yet
+     - bank placed at 61.97% in 114.912 x 206.28 um (runs ``ilex_bank_place_3``, ``ilex_dir_floorplan_check``)
    * - B4
      - The top's 2% share of the IR drop could not feed the banks' 2.2 W/mm2 from bumps 50 um apart (3.7%).
      - medium
@@ -120,9 +120,11 @@ and, where it concerns the directory's behaviour, into the reference model.
    * - B5
      - The snoop table alone has about 5,900 flops against 4 chains of 1,500, and the top has at least 5,500.
      - low
-     - Five chains each in the snoop engine and the top's ``clk`` domain, set again from the first synthesis.
+     - Chain counts set from the first synthesis: eight a bank, seven in the snoop engine, ten on ``clk`` and one on
+       ``pclk`` in the top.
      - scan shift simulation through every chain
-     - first synthesis: the engine needs six chains (``ilex_snoop_synth_1``) and the top ten on ``clk``
+     - bank passes with eight chains, the snoop engine and the top were over 1,500 before their counts were raised
+       (run ``scan_shift_first``)
        (``ilex_dir_synth_1``), so the fix falls short until the scan ports are widened
    * - R1
      - A read's DRS arrives before its Cmp, the ``hrsp_`` handshake retires the entry, and a new read reuses the tag.
@@ -133,7 +135,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - An entry retires only after its ``hrsp_`` handshake, its Cmp and the BIConflictAck of any BIConflict sent from
        it. The slice holds DRS until Cmp, so the handshake implies the Cmp.
      - message model, and testbench ``conflicts``, DRS ahead of Cmp with the index reused at once, and a BIConflictAck later than the ``hrsp_`` handshake
-     - message model passes, testbench not run yet
+     - message model passes, testbench passes (run ``bench_first``)
    * - R2
      - A BISnp parked on group 1's read of X and group 2's waiting read of X both replay when group 1's read retires.
        Group 2's read sends its MemRd first. The BISnp follows without a new match, snoops group 2 before it has data,
@@ -142,7 +144,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Replayed reads and BISnps pass through the two match ports in the cycle before their arbitration, ahead of the
        queue heads, with the same wait, park and victim rules.
      - testbench ``conflicts``, a parked BISnp and a waiting read of one line released by one retirement
-     - not run yet
+     - testbench passes (run ``bench_first``)
    * - R3
      - Group 5 holds X in S and upgrades with RdOwn. A BISnpInv parks, and its BIConflictAck beats the Cmp. The replay
        leaves group 5 out, no other group holds X, and BIRspI returns while group 5 still has its old copy.
@@ -150,7 +152,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - The entry saves the group's earlier presence bit. On an early conflict a group that held the line is snooped too
        and keeps its new presence bit. The host answers a snoop without waiting for its own read.
      - message model, and testbench ``conflicts``, an upgrade by a holding group against a BISnpInv, ack before Cmp
-     - message model passes, testbench not run yet
+     - message model passes, testbench passes (run ``bench_first``)
    * - R4
      - Group 3 holds X modified. Software disables the window, sees idle and resets the core. The directory is cleared,
        the next BISnp for X gets BIRspI and group 3's data is lost.
@@ -158,7 +160,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - A ``CMD`` flush evicts every directory entry through the snoop engine, and the idle bit also needs an empty
        directory. The allowed sequence is: disable the window, flush, wait for idle, reset.
      - testbench ``core_reset``, the allowed sequence with dirty lines held by the hosts, then BISnps to those lines
-     - not run yet
+     - testbench passes (run ``bench_first``)
    * - R5
      - The slice sees an output channel's ready only after a port flop, so a beat taken in one cycle is still shown
        valid in the next and a ready host takes it twice. Dropping valid after each beat halves the rate.
@@ -166,7 +168,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Every output channel has two registered entries and an output mux. The raw ready drives only the valid flops and
        replicated select flops beside the pins, as a stated exception to the port-flop rule.
      - testbench ``backpressure``, random ready on every output channel, and port skew and timing at ``hrsp_``
-     - not run yet
+     - testbench passes (run ``bench_first``)
    * - R6
      - Read B's match vector shows read A of the same line. A retires after the match is registered but before B is
        allocated as waiting, so the event that would release B has already passed and B never replays.
@@ -174,7 +176,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - A retirement is compared with the registered match up to and including the allocation edge, and a read whose
        blocker has retired goes straight to the replay queue.
      - testbench ``conflicts``, a retirement in each cycle between the match and the allocation of a read of the same line
-     - not run yet
+     - testbench passes (run ``bench_first``)
 
 Found after the reviews
 -----------------------
@@ -201,7 +203,7 @@ columns.
      - A read first recalls its line from conflicting groups (every other holder for RdOwn, other holders of a line in
        A for RdShared) with SnpInv through the snoop engine, and sends its MemRd after the recall's completion update.
      - message model, and the host agents' recall check in every testbench run
-     - message model passes, testbench not run yet
+     - message model passes, testbench passes (run ``bench_first``)
    * - M2
      - The device grants Cmp-E to a RdShared for a line the host does not hold. The group takes the line exclusive and
        writes it silently, while the directory records S, so a later BISnpData gets BIRspS without a snoop and the
@@ -209,7 +211,7 @@ columns.
      - high
      - A RdShared is answered shared whatever the Cmp. Only a RdOwn completed with Cmp-E is answered exclusive.
      - message model, and the testbench's ``hrsp_`` status check, with a fifth of RdShared reads completed with Cmp-E
-     - message model passes, testbench not run yet
+     - message model passes, testbench passes (run ``bench_first``)
    * - M3
      - A double error poisons the way that held X for group 4. Group 7 then reads X, which misses the good ways and is
        installed naming group 7 alone. A later BISnpInv for X snoops only group 7, and group 4 keeps a stale copy.
@@ -217,7 +219,7 @@ columns.
      - A read that misses the good ways of a set with a poisoned way is installed as held by every group in state A, so
        the recall rule snoops the other groups before the MemRd.
      - reference model self-test, and testbench ``ecc`` with a read of a line in the poisoned set
-     - reference model passes, testbench not run yet
+     - reference model passes, testbench passes (run ``bench_first``)
    * - P1
      - A replayed read of X sends its MemRd into the only free way on the edge that matches a read of Y in the same set.
        The read port's mask of ways with a read in flight was taken before that edge, so Y evicts X's way while X's read
@@ -226,4 +228,4 @@ columns.
      - The one-entry compare also covers a replayed read that sends its MemRd on the match edge.
      - pipeline model (``pipeline_set``), and a testbench case of a replayed read and a read of another line of a full
        set on back-to-back slots
-     - pipeline model passes, testbench not run yet
+     - pipeline model passes, testbench passes (run ``bench_first``)
