@@ -61,7 +61,7 @@ $$(BUILD_$(1))/synth.v: $$(BUILD_$(1))/synth.key
 	awk -f $(ILEX_ROOT)/tools/cell_counts.awk $$@ > $$(BUILD_$(1))/synth.cells
 	cat $$(BUILD_$(1))/synth.cells
 
-$$(BUILD_$(1))/floorplan.key: FORCE
+$$(BUILD_$(1))/floorplan.key: FORCE $$(BUILD_$(1))/synth.v
 	$$(call update_key,$$@,$$(BUILD_$(1))/synth.v $$(wildcard $(ILEX_ROOT)/flow/$(1)/* $(ILEX_ROOT)/flow/common/*) $(ILEX_ROOT)/constraints/$(1).func.sdc)
 
 $$(BUILD_$(1))/floorplan.done: $$(BUILD_$(1))/floorplan.key $$(BUILD_$(1))/synth.v
@@ -72,7 +72,7 @@ $$(BUILD_$(1))/floorplan.done: $$(BUILD_$(1))/floorplan.key $$(BUILD_$(1))/synth
 	$$(ORFS_$(1)) floorplan > $$(BUILD_$(1))/floorplan.log 2>&1 || (tail -40 $$(BUILD_$(1))/floorplan.log; exit 1)
 	touch $$@
 
-$$(BUILD_$(1))/place.key: FORCE
+$$(BUILD_$(1))/place.key: FORCE $$(BUILD_$(1))/floorplan.key
 	$$(call update_key,$$@,$$(BUILD_$(1))/floorplan.key $(ILEX_ROOT)/flow/common/scan_stitch.tcl $(ILEX_ROOT)/flow/common/place_repair.tcl $(ILEX_ROOT)/flow/common/placed_report.tcl)
 
 $$(BUILD_$(1))/$(1).placed.def: $$(BUILD_$(1))/place.key $$(BUILD_$(1))/floorplan.done
@@ -84,7 +84,7 @@ $$(BUILD_$(1))/$(1).placed.def: $$(BUILD_$(1))/place.key $$(BUILD_$(1))/floorpla
 		OPENROAD_EXE=$(OPENROAD) QT_QPA_PLATFORM=offscreen > $$(BUILD_$(1))/placed_picture.log 2>&1 \
 		|| echo "no picture: see $$(BUILD_$(1))/placed_picture.log"
 
-$$(BUILD_$(1))/cts.key: FORCE
+$$(BUILD_$(1))/cts.key: FORCE $$(BUILD_$(1))/place.key
 	$$(call update_key,$$@,$$(BUILD_$(1))/place.key $(ILEX_ROOT)/flow/common/macro_clock_detach.tcl $(ILEX_ROOT)/flow/common/macro_clock_attach.tcl $(ILEX_ROOT)/flow/common/post_cts.tcl)
 
 $$(BUILD_$(1))/cts.done: $$(BUILD_$(1))/cts.key $$(BUILD_$(1))/$(1).placed.def
