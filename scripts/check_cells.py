@@ -27,7 +27,7 @@ def main():
         source = args.flat / f"{level}.source"
         cells_path = args.flat / f"{level}.cells"
         if not source.exists() or not cells_path.exists():
-            verdict.broken(f"cells:slvt/{level}", f"no cell list of {level} in {args.flat}")
+            verdict.broken(f"cells_slvt/{level}", f"no cell list of {level} in {args.flat}")
             continue
         database = source.read_text().split("\n")[0].split(" ", 1)[1]
 
@@ -40,7 +40,7 @@ def main():
         for number, line in enumerate(cells_path.read_text().splitlines(), 1):
             words = line.split()
             if len(words) != 4:
-                verdict.broken(f"cells:slvt/{level}", f"{cells_path}:{number} unread: {line}")
+                verdict.broken(f"cells_slvt/{level}", f"{cells_path}:{number} unread: {line}")
                 break
             name, master, size, kind = words
             if kind != "CORE" or not master.endswith(("_L", "_R", "_SL", "_SRAM")):
@@ -53,19 +53,19 @@ def main():
                 hold_count += 1
                 hold_area += float(size)
         if not cells:
-            verdict.broken(f"cells:slvt/{level}", f"no logic cells in {cells_path}")
+            verdict.broken(f"cells_slvt/{level}", f"no logic cells in {cells_path}")
             continue
 
         slvt_pct = 100 * slvt / cells
         hold_pct = 100 * hold_area / area
-        slvt_state = verdict.judge(f"cells:slvt/{level}", slvt_pct <= SLVT_CELLS_PCT,
+        slvt_state = verdict.judge(f"cells_slvt/{level}", slvt_pct <= SLVT_CELLS_PCT,
                                    f"{slvt_pct:.1f}% of {cells} cells are SLVT, limit {SLVT_CELLS_PCT}")
         stage = Path(database).stem
         if stage.startswith(REPAIRED_STAGES):
-            hold_state = verdict.judge(f"cells:hold_buffers/{level}", hold_pct < HOLD_AREA_PCT,
+            hold_state = verdict.judge(f"cells_hold_buffers/{level}", hold_pct < HOLD_AREA_PCT,
                                        f"{hold_pct:.2f}% of cell area, limit {HOLD_AREA_PCT}")
         else:
-            hold_state = verdict.judge(f"cells:hold_buffers/{level}", False,
+            hold_state = verdict.judge(f"cells_hold_buffers/{level}", False,
                                        f"not judged: {stage} has not been through hold repair")
         print(f"{level:10}  {'/'.join(Path(database).parts[-2:])[-28:]:28} {cells:6}  {slvt_pct:5.1f} {slvt_state:5}"
               f"  {hold_count:6}  {hold_pct:8.2f} {hold_state}")

@@ -50,14 +50,14 @@ def main():
         clocks_path = args.flat / f"func.{corner}.clocks"
         figures = figures_path.read_text().splitlines() if figures_path.exists() else []
         if "end" not in figures or not clocks_path.exists():
-            verdict.broken(f"clock:session/{corner}", f"flat session of func at {corner} missing or cut short")
+            verdict.broken(f"clock_session/{corner}", f"flat session of func at {corner} missing or cut short")
             continue
         partitions = next(line.split()[1:] for line in figures if line.startswith("partitions"))
         host_pins = [line.split()[1] for line in figures if line.startswith("host ")]
         try:
             arrivals = read_arrivals(clocks_path)
         except ValueError as error:
-            verdict.broken(f"clock:session/{corner}", str(error))
+            verdict.broken(f"clock_session/{corner}", str(error))
             continue
         judged = corner == "slow"
         print(f"\nfunc at the {corner} corner{'' if judged else ' (for information; the limits are at SS)'}")
@@ -79,11 +79,11 @@ def main():
                 states = []
                 if judged and clock == "clk":
                     limit = SLICE_SKEW_PS if group == "slice" else PARTITION_SKEW_PS
-                    states.append(verdict.judge(f"clock:skew/{group}", skew <= limit,
+                    states.append(verdict.judge(f"clock_skew/{group}", skew <= limit,
                                                 f"{skew:.1f} ps of skew, limit {limit}"))
                     if group == "slice":
                         worst = max(members, key=lambda sink: sink[3])
-                        states.append(verdict.judge("clock:insertion", insertion <= INSERTION_PS,
+                        states.append(verdict.judge("clock_insertion", insertion <= INSERTION_PS,
                                                     f"{insertion:.1f} ps at {worst[0]}, limit {INSERTION_PS}"))
                 state = next((s for s in states if s != "pass"), "pass" if states else "")
                 print(f"{clock:5}  {group:9} {len(members):6}  {macros:6}  {insertion:14.1f}  {skew:9.1f}  "
@@ -92,7 +92,7 @@ def main():
         # HOST PORT FLOPS
         flops = [sink for sink in arrivals.get("clk", []) if not sink[1].startswith("fake")]
         if not flops:
-            verdict.broken("clock:host_ports", f"no clk registers in {clocks_path}")
+            verdict.broken("clock_host_ports", f"no clk registers in {clocks_path}")
             continue
         mean = statistics.fmean((early + late) / 2 for _, _, early, late in flops)
         by_instance = {pin.rsplit("/", 1)[0]: (early + late) / 2 for pin, _, early, late in flops}
@@ -102,14 +102,14 @@ def main():
             if instance in by_instance:
                 host[instance] = by_instance[instance] - mean
         if not host:
-            verdict.broken("clock:host_ports", "no host port register found in the flat session")
+            verdict.broken("clock_host_ports", "no host port register found in the flat session")
             continue
         low = min(host, key=host.get)
         high = max(host, key=host.get)
         spread = max(abs(host[low]), abs(host[high]))
         state = ""
         if judged:
-            state = verdict.judge("clock:host_ports", spread <= HOST_OFFSET_PS,
+            state = verdict.judge("clock_host_ports", spread <= HOST_OFFSET_PS,
                                   f"{spread:.1f} ps from the mean, limit {HOST_OFFSET_PS}")
         print(f"host port registers: {len(host)}, mean clk arrival {mean:.1f} ps, offsets {host[low]:+.1f} "
               f"({low}) to {host[high]:+.1f} ({high}) {state}")

@@ -68,7 +68,7 @@ def main():
         if source.exists():
             print(f"{level:10} " + ", ".join(source.read_text().split("\n")[:2]).replace("database ", ""))
         else:
-            verdict.broken(f"flat:source/{level}", f"no {source}")
+            verdict.broken(f"flat_source/{level}", f"no {source}")
 
     # WORST PATHS
     sessions = {}
@@ -77,13 +77,13 @@ def main():
         for corner in CORNERS:
             path = args.flat / f"{mode}.{corner}.figures"
             if not path.exists() or not read_figures(path)["complete"]:
-                verdict.broken(f"flat:setup/{mode}/{corner}", f"session figures {path} missing or cut short")
+                verdict.broken(f"flat_setup/{mode}/{corner}", f"session figures {path} missing or cut short")
                 continue
             figures = sessions[(mode, corner)] = read_figures(path)
             cells = []
             for check in ("setup", "hold"):
                 worst = figures["worst"].get(check)
-                key = f"flat:{check}/{mode}/{corner}"
+                key = f"flat_{check}/{mode}/{corner}"
                 if worst is None:
                     verdict.broken(key, "no path reported")
                     cells.append("none")
@@ -101,7 +101,7 @@ def main():
             for side in ("input", "output"):
                 for check in ("setup", "hold"):
                     worst = figures["boundary"].get((check, f"{partition}/{side}"))
-                    key = f"flat:{check}/{mode}/{corner}/{partition}/{side}"
+                    key = f"flat_{check}/{mode}/{corner}/{partition}/{side}"
                     if worst is None:
                         cells.append("none")
                         continue
@@ -114,7 +114,7 @@ def main():
     # required no earlier than the next edge plus that latency, less the uncertainty and their output delay.
     figures = sessions.get(("func", "slow"))
     if figures is None:
-        verdict.broken("flat:budget", "no functional session at the slow corner")
+        verdict.broken("flat_budget", "no functional session at the slow corner")
         return verdict.finish()
     # Mean clock arrival of each partition's own flops, beside the latency budget that the ports count from.
     means = {}
@@ -131,7 +131,7 @@ def main():
         ports = [port for port in figures["ports"] if port[0] == partition]
         level = "ilex_snoop" if partition.startswith("u_snoop") else "ilex_bank"
         sdc = args.flat / f"{level}.budgets.sdc"
-        key = f"flat:budget/{partition}"
+        key = f"flat_budget/{partition}"
         try:
             budgets = read_budgets(sdc)
         except (OSError, ValueError, AttributeError) as error:

@@ -15,7 +15,7 @@ def load(path):
         if not line or line.startswith("#"):
             continue
         key, _, reason = line.partition(" ")
-        if key.split(":", 1)[0] in OWN_PREFIXES and ":" in key:
+        if key.split("_", 1)[0] in OWN_PREFIXES and "_" in key and ":" not in key:
             rows[key] = reason.strip()
     return rows
 
