@@ -61,7 +61,8 @@ elif [ ${#missing[@]} -eq 0 ]; then
     simulate netlist "$work/netlist.f" -nospecify
   fi
 else
-  results+=("netlist not run (${missing[*]} not built)")
+  failed=1
+  results+=("netlist FAIL (${missing[*]} not built)")
 fi
 
 # VERDICT
