@@ -36,13 +36,12 @@ step() {
 }
 
 # FUNCTION
-# The bench, its mutants and the four-state run need only the sources, so they run beside the layout.
+# The bench and its mutants need only the sources, so they run beside the layout.
 function_checks() {
   step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_top
   step function_bank signoff run signoff/ilex_bank.toml --only lock,design --out build/signoff/ci_function_bank
   step function_snoop signoff run signoff/ilex_snoop.toml --only lock,design --out build/signoff/ci_function_snoop
   step reference_model python3 model/ilex_ref.py --self-test
-  step four_state make xcheck
   echo "$passed $failed $failures" > build/ci_function.result
 }
 
@@ -79,6 +78,10 @@ step early_top make early-ilex_dir
 step equivalence_top make equiv-ilex_dir
 step floorplan_top make floorplan-check-ilex_dir
 step scan make scan
+
+# FOUR-STATE
+# After the top's synthesis, so that its netlist runs too.
+step four_state make xcheck
 
 # SLACK
 step slack python3 scripts/slack_gate.py \
