@@ -205,3 +205,30 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      -
      - 5,031 without macros (26,826 cells)
+   * - ``ci_flow_first``
+     - bank
+     - placement (clean build)
+     - -43.4
+     - -716.7
+     - -4.9
+     -
+     -
+     - 56,319 cells
+   * - ``ci_flow_first``
+     - snoop
+     - placement (clean build)
+     - 43.2
+     - 0
+     - -9.1
+     -
+     -
+     - 28,477 cells
+   * - ``ci_flow_first``
+     - top
+     - clock tree and repair (clean build)
+     - -1.3
+     - -1.8
+     - 10.0
+     -
+     -
+     - 42,070 cells, 7,884 um2
