@@ -55,6 +55,6 @@ Open
 
 - The bank's placed slack (-43.4 ps) and the top's (-1.3 ps) are negative and listed as open.
 - The top's equivalence gave no answer within its budget, where it had passed in 26 s on the top's unstitched netlist
-  with its scan inputs tied (run ``eqcheck_first``). Not yet analysed.
+  with its scan inputs tied (run ``equivalence_first``). Not yet analysed.
 - The bank's slack moved from +4.7 ps (``ilex_bank_place_3``) to -43.4 ps with the RTL changes since. Its worst paths
   were not read for this record.

@@ -1,7 +1,7 @@
 First bank clock tree
 =====================
 
-A trial beyond the placement milestone, to try the clock hooks: the macros' ten clock pins were taken off
+A trial beyond the placement goal, to try the clock hooks: the macros' ten clock pins were taken off
 before the tree and hung on its nearest leaf nets after it, and the SDC was read again on the built tree
 before timing repair. Slack is at the slow corner with estimated parasitics.
 
@@ -18,7 +18,7 @@ before timing repair. Slack is at the slow corner with estimated parasitics.
      - 60 ps
      - 47 ps
    * - WNS after repair
-     - -48 ps (placement milestone)
+     - -48 ps (placement goal)
      - -77.8 ps
    * - TNS after repair
      -

@@ -31,7 +31,7 @@ estimated parasitics and typical-only SRAM views, so it is an estimate.
      - 47 ps
      - 18 ps
    * - WNS
-     - -48 ps (placement milestone)
+     - -48 ps (placement goal)
      - -77.8 ps
      - -43.5 ps
    * - TNS

@@ -1,4 +1,4 @@
-Bank placement at the milestone
+Bank placement at the goal
 ===============================
 
 The bank netlist built for a 900 ps floor (49,501 cells, 11,892 flops, 366 clock gates) was floorplanned, its
@@ -53,7 +53,7 @@ Results
      -
      - 13.9%
 
-The milestone of -48 ps is met. The closest endpoints are the ways' ``wd_in[63]`` (4.7 ps), where each way's
+The goal of -48 ps is met. The closest endpoints are the ways' ``wd_in[63]`` (4.7 ps), where each way's
 read data goes through the tag compare to the check bits of its own write word in one cycle, and
 ``u_pipe.op_set_blocker_index[0]`` (4.8 ps) and ``u_tracker.fetch_tag`` (7.5 ps), the first-one searches
 over the 96 tracker entries. These three families are where the bank will lose slack first. The chains

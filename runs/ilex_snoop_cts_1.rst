@@ -1,7 +1,7 @@
 First snoop engine clock tree
 =============================
 
-A trial beyond the placement milestone. The tree was built with the flow's default buffers, since
+A trial beyond the placement goal. The tree was built with the flow's default buffers, since
 ``CTS_ARGS`` had dropped our list, and hold was repaired with BUFx2 alone.
 
 ::

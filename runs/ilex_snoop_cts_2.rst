@@ -27,7 +27,7 @@ parasitics and typical-only SRAM views.
      - 25 ps
      - 27 ps
    * - WNS
-     - -48 ps (placement milestone)
+     - -48 ps (placement goal)
      - 16.8 ps
      - 43.6 ps
    * - Worst hold

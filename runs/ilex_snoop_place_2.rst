@@ -1,4 +1,4 @@
-Snoop engine placement at the milestone
+Snoop engine placement at the goal
 =======================================
 
 The snoop engine netlist built for a 900 ps floor (20,700 cells, 8,606 flops, 138 clock gates) was
