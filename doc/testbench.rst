@@ -59,7 +59,8 @@ BIConflict is answered with BIConflictAck behind any Cmp already queued for the 
 Cmp, the device either queues the Cmp first (the read is ordered before the BISnp) or sends the ack first and holds the
 Cmp until the BIRsp (the read is ordered after). An RwD is written and answered with Cmp after a random delay. The
 device issues BISnps of every opcode to lines it granted and to random lines. Its ready outputs are drawn at random per
-cycle, toggled every cycle, or held low for long stretches, as each run asks.
+cycle, toggled every cycle, or held low for long stretches, as each run asks. A directed phase can also hold every MemRd unserved, so that the
+reads stay in the slice's trackers for as long as the phase needs, and can hold ``m2s_birsp_ready`` low.
 
 What is checked
 ---------------
@@ -95,8 +96,15 @@ Every message is checked as it crosses the pins:
   valid beat carries unknown bits. No input ready and no output valid is seen from five edges after ``rst_n`` falls until
   256 edges after it rises. ``hreq_ready`` and ``s2m_bisnp_ready`` must then rise within 64 more cycles, and
   ``s2m_ndr_ready`` stays high from then on.
+- Tracker depth. With 96 reads held in every bank (``+tracker_depth=N`` for another depth), every bank sends exactly
+  96 MemRds and uses every tracker index below 96 once. A further read of each bank sends no MemRd while the device
+  still holds them all.
+- Response merge. Rejected reads compete at ``hrsp_`` with a run of 384 served responses whose Cmps are all in, and each
+  must be answered within 40 cycles of being queued at ``hreq_``. The bound is ours, not the specification's. It would
+  catch a merge that lets served data starve rejected reads.
 - Registers. Reset values, read-back, ``pslverr`` on unmapped offsets and on core registers during a core reset, the
-  window bit of ``STATUS``, ``ECC_LOG`` and ``ECC_COUNTn``.
+  window bit of ``STATUS``, ``ECC_LOG`` and ``ECC_COUNTn``. The idle bit of ``STATUS`` is clear while one bank's
+  BIRsps wait for ``m2s_birsp_ready`` and is set again once they are taken, for each bank in turn.
 - End of every run. All requests are answered (drain), the window is disabled, the directory is flushed and ``STATUS``
   shows idle. Every host cache must then be empty and every dirty line written back, because a core reset after this
   sequence is allowed to lose nothing.
@@ -124,7 +132,9 @@ Runs
      - Sustained mix of reads, upgrades, recalls, evictions, BISnps of all kinds and conflicts on every bank. Prints
        ``FIGURE ops_per_cycle``.
    * - ``+test=bisnp_latency``
-     - One BISnp miss of each opcode in each bank on an idle slice. Prints ``FIGURE bisnp_miss_latency_cycles``.
+     - One BISnp miss of each opcode in each bank on an idle slice. Prints ``FIGURE bisnp_miss_latency_cycles``. Then,
+       for each bank in turn, six BISnp misses with ``m2s_birsp_ready`` held low and the idle bit read before and
+       after their BIRsps.
    * - ``+test=conflicts``
      - Cmp before and after BIConflictAck with the DRS later than both, a BISnp during a long ``hrsp_`` stall before
        and after the Cmp and between the Cmp and the DRS, DRS ahead of Cmp under tag reuse, an ack later than the
@@ -134,10 +144,14 @@ Runs
    * - ``+test=full_set``
      - A full set with reads in flight to seven and then all eight ways, a replayed read that sends its MemRd in each
        of six cycles around the match of a read of another line of its full set, and an eviction-heavy stream in bank
-       0 while reads to the other banks must keep flowing at 0.5 a cycle or more.
+       0 while reads to the other banks must keep flowing at 0.5 a cycle or more. Before the eviction stream, every
+       tracker entry of every bank is filled with a read that the device holds, each held read meets a BISnp, one more
+       read a bank waits, and the device then answers them all while rejected reads compete at ``hrsp_``.
    * - ``+test=ecc``
      - Single errors injected in each way of a full set, then a miss and a hit in the set, with the miss latency and
-       ``ECC_LOG``. A double error, the all-group snoop of the lost line, and reads into the poisoned set.
+       ``ECC_LOG``. A double error, the all-group snoop of the lost line, and reads into the poisoned set. The double
+       error and the reads are repeated in bank 0 with lines whose address bit 32 is clear, and ``ECC_COUNT0`` must
+       then show no corrected error.
    * - ``+test=core_reset``
      - Core reset alone, at its minimum length, after the flush and idle bit with dirty lines in the hosts and then
        BISnps to those lines, and in mid-traffic with the idle bit clear. Requests are held at the ports so they go in
@@ -191,4 +205,10 @@ Not checked
   MemRd, not by its response.
 - A double and a single error found by one lookup (only two single errors are combined), and a flush while reads are
   still being accepted.
-- Scan shift, which has its own simulation.
+- Scan shift, which has its own simulation. Because ``scan_en`` is held at 0, a fault that shows only on a clock
+  gate's test enable is not seen.
+- Correction of a stored bit other than bits 0 and 1, because ``INJECT`` flips only those.
+- The idle bit with one bank busy and nothing else outstanding. Every bank state that we can hold from the pins also
+  keeps a queue of the top or a directory entry busy.
+- Fairness among snoop jobs and between the completions of BISnps and of evictions. The specification gives no bound,
+  and a stream long enough to starve one of them is not driven.

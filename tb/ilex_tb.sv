@@ -827,6 +827,28 @@ module ilex_tb;
     end
     $display("FIGURE bisnp_miss_latency_cycles %0d", worst);
     drain("latency");
+
+    // idle bit while one bank's BIRsps wait for m2s_birsp_ready
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [31:0] status;
+      int          polls;
+      read_status(status);
+      if (!status[0]) fail("idle", $sformatf("STATUS %h on an idle slice before bank %0d's BISnps", status, bank));
+      birsp_hold = 1;
+      for (int k = 0; k < 6; k++) send_bisnp(BISNP_INV, line_at(bank, 60 + k, 90), BIRSP_I);
+      wait_cycles(60);
+      read_status(status);
+      if (status[0]) fail("idle", $sformatf("STATUS %h shows idle with BIRsps of bank %0d held", status, bank));
+      birsp_hold = 0;
+      drain("idle");
+      polls = 0;
+      do begin
+        wait_cycles(10);
+        read_status(status);
+        polls++;
+      end while (!status[0] && polls < 20);
+      if (!status[0]) fail("idle", $sformatf("STATUS %h, idle bit not set again after bank %0d's BIRsps", status, bank));
+    end
   endtask
 
   // OPERATION COUNTERS
@@ -1208,6 +1230,93 @@ module ilex_tb;
     flush_and_idle("conflicts");
   endtask
 
+  // TRACKER FULL IN EVERY BANK
+  // The device serves nothing until every entry of every bank holds a read, so each tracker index is used.
+  task automatic fill_trackers();
+    int                     depth;
+    int                     distinct [BANKS];
+    bit                     used [BANKS][TRACKER_DEPTH_MAX];
+    int                     waited;
+    longint                 start;
+    longint                 at;
+    logic [LINE_ADDR_W-1:0] addr;
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 96;
+    clear_logs();
+    device_hold = 1;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        read_line((i + 5 * bank) % GROUPS, (i % 3 == 0) ? HREQ_RDOWN : HREQ_RDSHARED, line_at(bank, i, 120 + bank));
+      end
+    end
+    waited = 0;
+    while (memrd_log.size() < BANKS * depth && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memrd_log.size() != BANKS * depth) begin
+      fail("tracker depth", $sformatf("%0d MemRds with %0d reads held, expected %0d", memrd_log.size(), BANKS * depth,
+                                      BANKS * depth));
+    end
+
+    // every index of every bank in use
+    foreach (distinct[bank]) distinct[bank] = 0;
+    foreach (memrd_log[i]) begin
+      int bank;
+      int index;
+      bank  = memrd_log[i].tag >> INDEX_W;
+      index = memrd_log[i].tag % (1 << INDEX_W);
+      if (index >= depth) begin
+        fail("tracker depth", $sformatf("MemRd of %h with tracker index %0d, depth %0d", memrd_log[i].addr, index, depth));
+      end else if (!used[bank][index]) begin
+        used[bank][index] = 1;
+        distinct[bank]++;
+      end
+    end
+    foreach (distinct[bank]) begin
+      if (distinct[bank] != depth) begin
+        fail("tracker depth", $sformatf("bank %0d used %0d tracker indexes for %0d reads held", bank, distinct[bank], depth));
+      end
+    end
+
+    // BISnps park on every held read
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) send_bisnp(2'((i + bank) % 3), line_at(bank, i, 120 + bank));
+    end
+    waited = 0;
+    while ((bisnps_busy > 0 || bisnp_requests.size() > 0) && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bisnps_busy > 0 || bisnp_requests.size() > 0) begin
+      fail("tracker depth", $sformatf("BISnps of held reads unanswered after %0d cycles: %s", waited, outstanding()));
+    end
+
+    // one more read a bank waits for an entry
+    for (int bank = 0; bank < BANKS; bank++) read_line(bank, HREQ_RDSHARED, line_at(bank, 150, 120 + bank));
+    wait_cycles(150);
+    if (memrd_log.size() != BANKS * depth) begin
+      fail("tracker depth", "a read sent its MemRd while every tracker entry of its bank was held");
+    end
+
+    // The Cmps come first and the DRS 420 cycles later, so a served response is ready at hrsp_ on every cycle of
+    // the run.
+    cmp_delay_min = 1;
+    cmp_delay_max = 2;
+    drs_delay_min = 420;
+    drs_delay_max = 430;
+    device_hold   = 0;
+    wait_cycles(440);
+    for (int k = 0; k < 8; k++) begin
+      addr  = line_at(k % BANKS, 200 + k, 110);
+      start = cycle;
+      read_line(GROUPS + k, HREQ_RDSHARED, addr);
+      wait_log(LOG_HRSP, addr, start, 40, "response merge", at);
+      wait_cycles(12);
+    end
+    drain("tracker depth", 6000);
+    quiet_device();
+  endtask
+
   // TEST: FULL SETS AND EVICTIONS (O3, O4)
   task automatic test_full_set();
     logic [LINE_ADDR_W-1:0] ways [10];
@@ -1284,6 +1393,8 @@ module ilex_tb;
       for (int i = 0; i < 9; i++) line_cmp_delay.delete(set_lines[i]);
     end
     stall_expected = 0;
+
+    fill_trackers();
 
     // O4: evictions in bank 0 while the other banks' reads keep flowing
     for (int i = 0; i < 48; i++) read_line(10 + i % 8, HREQ_RDSHARED, line_at(1 + i % 3, 100 + i, 1));
@@ -1431,6 +1542,27 @@ module ilex_tb;
     drain("L1 poisoned");
     for (int i = 0; i < 12; i++) send_bisnp(BISNP_INV, ways[i], BIRSP_I);
     drain("L1 poisoned");
+
+    // poisoned set in bank 0, lines with address bit 32 clear
+    for (int i = 0; i < 12; i++) ways[i] = line_at(0, 91, 2 + 2 * i);
+    for (int i = 0; i < 8; i++) read_line(i, HREQ_RDSHARED, ways[i]);
+    drain("L1 bank 0");
+    write_register(REG_INJECT, (32'(3) << 2) | (32'(91) << 5) | (32'h1 << 13));
+    write_register(REG_CMD, 32'h2);
+    count_injects++;
+    wait_cycles(10);
+    for (int i = 0; i < 8; i++) send_bisnp(BISNP_CUR, ways[i]);
+    drain("L1 bank 0");
+    for (int i = 8; i < 12; i++) read_line(9 + i, HREQ_RDSHARED, ways[i]);
+    drain("L1 bank 0");
+    for (int i = 0; i < 12; i++) send_bisnp(BISNP_DATA, ways[i]);
+    drain("L1 bank 0");
+    for (int i = 0; i < 12; i++) send_bisnp(BISNP_INV, ways[i], BIRSP_I);
+    drain("L1 bank 0");
+    read_register(REG_ECC_COUNT, data);
+    if (data[15:0] != 0 || data[31:16] == 0) begin
+      fail("L1 bank 0", $sformatf("ECC_COUNT0 reads %h after one double error and reads into the poisoned set", data));
+    end
     flush_and_idle("ECC");
   endtask
 

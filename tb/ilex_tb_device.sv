@@ -417,7 +417,7 @@ module ilex_tb_device
       blocked = lines.exists(addr) && lines[addr].bisnps_open > 0;
       case (device_reads[tag].state)
         DEVICE_WAIT: begin
-          if (device_reads[tag].serve_at <= cycle) begin
+          if (!device_hold && device_reads[tag].serve_at <= cycle) begin
             if (blocked) device_reads[tag].state = DEVICE_HELD;
             else serve(tag);
           end
@@ -569,7 +569,7 @@ module ilex_tb_device
 
     next_req_ready   = ready_draw(2);
     next_rwd_ready   = ready_draw(3);
-    next_birsp_ready = ready_draw(4);
+    next_birsp_ready = !birsp_hold && ready_draw(4);
   end
 
 endmodule

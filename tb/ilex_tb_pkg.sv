@@ -330,6 +330,8 @@ package ilex_tb_pkg;
   int stall_length      = 0;       // ... for this long
   bit hrsp_hold         = 0;       // directed tests hold hrsp_ready low
   bit snp_req_hold      = 0;
+  bit birsp_hold        = 0;
+  bit device_hold       = 0;       // device serves no MemRd while set
 
   function automatic bit ready_draw(int channel);
     if (stall_period > 0 && (cycle % stall_period) < stall_length) return 0;
