@@ -22,4 +22,17 @@ Survivors, by what they touch:
   reach,
 - the poisoned-set branches of the victim choice and the BISnp wait.
 
-Tests for the reachable survivors are being added to the testbench. The check takes about 21 minutes at six cores.
+Second run
+----------
+
+The testbench gained three phases: every tracker index of every bank held at once with a BISnp to each held read,
+the idle bit against BIRsps held back in each bank in turn, and a double error with reads into the poisoned set. The
+bench check still passes all 16 items (71 s). The mutant check then caught 23 of 30 over all modules (77%, bar 85%)
+and 16 of 20 in control logic (80%, bar 70%).
+
+Left: a clock gate's test enable (scan enable is held low in every functional run), ECC decoder bit 52 (the
+injection flips bits 0 and 1 only), the busy flags of banks 2 and 3 and a pending BIRsp request in a bank's busy flag
+(every state that the pins can hold also keeps a top queue or directory entry busy, which already clears the idle
+bit), the fairness of two arbiters (only starvation would show, and the specification gives no bound), and four
+control mutants of this draw in the poisoned-set branches and a tracker entry's wait kind, not yet addressed. The
+check takes about 21 minutes at six cores.
