@@ -88,7 +88,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Every gate's enable includes its domain's reset, and each reset's minimum length is derived from the stages it
        must clear.
      - testbench ``resets``, each reset at its minimum length from a random start state, and the four-state simulation
-     - testbench passes (run ``bench_first``); four-state run fails on the bank, fixed since (run ``xcheck_first``)
+     - testbench passes (run ``bench_first``); four-state run passes on the RTL and the top's netlist (run ``ci_flow_first``)
    * - B1
      - Some 1,500 wires cross the middle of the top against about 1,240 free tracks on M4 and M6 in a 36 um strip, and
        the snoop engine blocked the strip's east exit.

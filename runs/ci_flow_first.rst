@@ -50,6 +50,11 @@ netlist before synthesis had written it, so a later make call redid the bank's p
 database. Each key now waits for the stage before it, and the second attempt, whose figures are above, built every
 stage once.
 
+The whole CI script then ran again on a fresh clone of the committed tree, through its own install step: 18 steps
+passed or were open as listed, none failed, in 20.6 minutes. The four-state run there covered the RTL and the top's
+synthesized netlist with no unknown handshake output, the mutant check took 17 minutes at six cores, and the figures
+of the table above repeated.
+
 Open
 ----
 
