@@ -28,10 +28,10 @@ Clocks and resets
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional operation.
-   * - ``scan_in[49:0]``, ``scan_out[49:0]``
+   * - ``scan_in[54:0]``, ``scan_out[54:0]``
      - in, out
-     - Scan chains, at most 1,500 flops each: bits 8b+7 to 8b for bank b, 38 to 32 for the snoop engine, 48 to 39 for
-       the top's ``clk`` flops and 49 for its ``pclk`` flops.
+     - Scan chains, at most 1,500 flops each: bits 8b+7 to 8b for bank b, 38 to 32 for the snoop engine, 53 to 39 for
+       the top's ``clk`` flops and 54 for its ``pclk`` flops.
 
 Every valid/ready port transfers a beat on a rising edge of ``clk`` at which both valid and ready are high. Once valid is
 high it stays high, with its fields unchanged, until the beat is transferred. Ready may rise and fall freely. Every port

@@ -239,7 +239,7 @@ Decisions
   have none. A vector is read only while its job collects, and it is loaded before that.
 - Control flops have a synchronous reset on ``rst_n``. After reset every entry is free and both credit counters are
   full.
-- The engine has six scan chains (``scan_in[5:0]``), and ``scan_out`` is tied to 0 until they are stitched.
+- The engine has seven scan chains (``scan_in[6:0]``), and ``scan_out`` is tied to 0 until they are stitched.
 
 Known limits
 ------------

@@ -41,9 +41,10 @@ that holds the crossbar, the CXL.mem and host ports and the APB registers.
      - none
 
 The four banks come from one netlist. The sizing parameter is ``TRACKER_DEPTH``, the tracker entries of each bank. We
-plan 96 and accept 24 to 128. After the first synthesis it is set to the value whose slice total comes nearest 290,000
-placed cells. A tracker entry is held from the lookup that allocates it until its read retires, so the slice holds at
-most 4 x ``TRACKER_DEPTH`` reads (384 at 96), waiting reads included.
+planned 96 and accept 24 to 128. It is set to 86, the value whose slice total comes nearest 290,000 placed cells by
+the counts of the trial netlist with the top's 16-entry per-bank queues (run record tracker_depth). A tracker entry is
+held from the lookup that allocates it until its read retires, so the slice holds at most 4 x ``TRACKER_DEPTH`` reads
+(344 at 86), waiting reads included.
 
 Names used throughout:
 
@@ -315,7 +316,7 @@ about 90 cycles, so about 5 of the 16 slots are busy. The ``snp_rsp_`` port take
 targets every group holds it for 24 cycles.
 
 Reads in flight are checked the same way. At 1.2 reads per cycle and a device read round trip of 200 cycles plus about
-20 in the slice, 264 reads are in flight against 384 entries at 96. At the bottom of the range (24, 96 entries) the
+20 in the slice, 264 reads are in flight against 344 entries at 86. At the bottom of the range (24, 96 entries) the
 slice keeps the same rate only for a device round trip of about 60 cycles.
 
 Memories
@@ -443,7 +444,7 @@ Partitions and strip
 
 - Bank. The eight ways stand in two columns of four, the west column in MY and the east one in R0, so that both face a
   central logic region. The tracker, its register file and the queues sit in the south band along the port edge. The
-  tracker takes about 3,100 um2 at 96 entries.
+  tracker takes about 2,800 um2 at 86 entries.
 - Snoop engine. Its two SRAMs are stacked and face the logic. ``snp_`` ports come straight from the east edge.
 - Strip, at least 60 um. About 1,500 wires cross its middle, 1,084 of them in the two 512-bit buses. M4 (48 nm pitch)
   and M6 (64 nm) give 1,250 and 937 tracks over 60 um. We keep about 85% after the power via stacks, about 1,850, so the
@@ -633,22 +634,22 @@ synchronizer's first stage.
      - Flops
      - Chains
      - Flops a chain
-   * - bank (each, ``TRACKER_DEPTH`` 96)
+   * - bank (each, ``TRACKER_DEPTH`` 86)
      - 11,892 (``ilex_bank_synth_1``)
      - 8
      - 1,486 or 1,487 (``ilex_bank_place_3``)
    * - snoop engine
      - 8,606 (``ilex_snoop_synth_1``)
-     - 6
-     - 1,435
+     - 7
+     - about 1,230
    * - top, ``clk`` and ``pclk``
-     - 14,415 in all (``ilex_dir_synth_1``)
-     - 10 on ``clk``, 1 on ``pclk``
-     - at most 1,442 on ``clk``
+     - about 20,650 in all (14,415 in ``ilex_dir_synth_1``, and 6,232 more for the 16-entry per-bank queues)
+     - 15 on ``clk``, 1 on ``pclk``
+     - about 1,380 on ``clk``
 
 The plan's first estimate of five chains in the snoop engine and five on ``clk`` in the top does not hold these counts,
-so the engine needs a sixth chain and the top ten ``clk`` chains. All chains come out at top pins, 32 + 6 + 11 = 49 in
-each direction. A bank at ``TRACKER_DEPTH`` above 97 needs a ninth chain, since an entry adds about 83 flops.
+so the engine needs more chains and the top fifteen ``clk`` chains. All chains come out at top pins, 32 + 7 + 16 = 55
+in each direction. A bank at ``TRACKER_DEPTH`` above 97 needs a ninth chain, since an entry adds about 83 flops.
 
 Power
 -----

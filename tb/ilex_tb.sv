@@ -1240,7 +1240,7 @@ module ilex_tb;
     longint                 start;
     longint                 at;
     logic [LINE_ADDR_W-1:0] addr;
-    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 96;
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 86;
     clear_logs();
     device_hold = 1;
     for (int i = 0; i < depth; i++) begin

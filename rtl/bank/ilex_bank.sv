@@ -2,7 +2,7 @@
 module ilex_bank
   import ilex_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 96
+  parameter int TRACKER_DEPTH = 86
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -2,7 +2,7 @@
 module tracker
   import ilex_pkg::*;
 #(
-  parameter int DEPTH = 96
+  parameter int DEPTH = 86
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -151,9 +151,10 @@ module cxl_port
     logic [SNP_W-1:0] head_data;
     logic             credit_ok;
 
+    // Sixteen entries, for the same reason as the per-bank read queues.
     strip_queue #(
       .W     (SNP_W),
-      .DEPTH (2)
+      .DEPTH (16)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),

@@ -111,9 +111,10 @@ module host_port
     logic [REQ_W-1:0]       head_data;
     logic                   credit_ok;
 
+    // Sixteen entries, because a port head held by one bank's queue leaves the other banks to drain theirs.
     strip_queue #(
       .W     (REQ_W),
-      .DEPTH (2)
+      .DEPTH (16)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),

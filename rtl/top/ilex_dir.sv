@@ -8,8 +8,8 @@ module ilex_dir
   input  logic                    rst_n,
   input  logic                    presetn,
   input  logic                    scan_en,
-  input  logic [49:0]             scan_in,
-  output logic [49:0]             scan_out,
+  input  logic [54:0]             scan_in,
+  output logic [54:0]             scan_out,
 
   // HOST READ REQUEST
   input  logic                    hreq_valid,
@@ -269,8 +269,8 @@ module ilex_dir
   logic [GROUPS-1:0]                     snoop_cu_presence;
   logic                                  snoop_st_busy;
 
-  // The top's own chains (39 to 49) are stitched after placement.
-  assign scan_out[49:39] = '0;
+  // The top's own chains (39 to 54) are stitched after placement.
+  assign scan_out[54:39] = '0;
 
   // RESETS
   reset_sync u_reset_sync (
