@@ -58,3 +58,5 @@ export CTS_ARGS = -max_skew 60 -sink_clustering_size 24 -buf_list {BUFx16f_ASAP7
 export HOLD_SLACK_MARGIN = 10
 
 export SKIP_REPORT_METRICS = 1
+
+include $(COMMON_DIR)/route.mk

@@ -68,3 +68,5 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+include $(ILEX_ROOT)/flow/common/route.mk
