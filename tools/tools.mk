@@ -5,9 +5,16 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= /usr/local/bin/openroad
 SIGNOFF ?= signoff
 
-# Threads of one synthesis or layout job. Fixed, so that runs repeat.
+# Threads of one synthesis or layout job. Fixed, so that runs repeat. Routing has a count of its own for each
+# level, since the router's result follows its thread count.
 SYNTH_THREADS ?= 3
 PNR_THREADS ?= 3
+ROUTE_THREADS_ilex_bank := 6
+ROUTE_THREADS_ilex_snoop := 4
+ROUTE_THREADS_ilex_dir := 8
+
+# Files that only the routing stages read. The floorplan key leaves them out.
+ROUTE_FILES := $(ILEX_ROOT)/flow/common/route.mk $(wildcard $(ILEX_ROOT)/flow/common/route_*.tcl)
 
 LEVELS ?= ilex_bank ilex_snoop
 
@@ -30,19 +37,29 @@ FORCE:
 #   place-$(1)      to 3_place.odb, then build/$(1)/$(1).placed.def, place.log and placed.png
 #   early-$(1)      signoff run --early on the placed DEF
 #   cts-$(1)        to 4_cts.odb, with the macro clock pins on the register tree and timing repaired
+#   grt-$(1)        global route with the flow's repair; functional timing on routed estimates in grt.log
+#   route-$(1)      detailed route and filler cells, to 5_route.odb; the router's violations in route.log
+#   final-$(1)      6_final (extracted timing in final.log), then build/$(1)/final.def, final.v and $(1).gds
+#   views-$(1)      LEF, Liberty for each corner (one session a corner), netlist, SPEF and GDS under views/
 define level_rules
 DESIGN_JSON_$(1) ?= $(ILEX_ROOT)/designs/$(1).json
 BUILD_$(1) := $(ILEX_ROOT)/build/$(1)
 RESULTS_$(1) := $$(BUILD_$(1))/orfs/results/asap7/$(1)/base
 RTL_$(1) = $$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$(DESIGN_JSON_$(1)))
-ORFS_$(1) = cd $$(BUILD_$(1)) && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_$(1) = $$(ORFS_BASE_$(1)) NUM_CORES=$(PNR_THREADS)
+ORFS_ROUTE_$(1) = $$(ORFS_BASE_$(1)) NUM_CORES=$(ROUTE_THREADS_$(1))
+ORFS_BASE_$(1) = cd $$(BUILD_$(1)) && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ILEX_ROOT)/flow/$(1)/config.mk WORK_HOME=$$(BUILD_$(1))/orfs \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+	OPENROAD_EXE=$(LAYPNR) \
 	LEVEL_FUNC_SDC=$(ILEX_ROOT)/constraints/$(1).func.sdc \
 	LEVEL_PLACED_DEF=$$(BUILD_$(1))/$(1).placed.def LEVEL_PICTURE=$$(BUILD_$(1))/placed.png \
 	-o $$(RESULTS_$(1))/1_2_yosys.v -o $$(RESULTS_$(1))/1_2_yosys.sdc
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) early-$(1) cts-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) early-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
+grt-$(1): $$(BUILD_$(1))/grt.done
+route-$(1): $$(BUILD_$(1))/route.done
+final-$(1): $$(BUILD_$(1))/final.done
+views-$(1): $$(BUILD_$(1))/views.done
 synth-$(1): $$(BUILD_$(1))/synth.v
 floorplan-$(1): $$(BUILD_$(1))/floorplan.done
 place-$(1): $$(BUILD_$(1))/$(1).placed.def
@@ -62,7 +79,7 @@ $$(BUILD_$(1))/synth.v: $$(BUILD_$(1))/synth.key
 	cat $$(BUILD_$(1))/synth.cells
 
 $$(BUILD_$(1))/floorplan.key: FORCE $$(BUILD_$(1))/synth.v
-	$$(call update_key,$$@,$$(BUILD_$(1))/synth.v $$(wildcard $(ILEX_ROOT)/flow/$(1)/* $(ILEX_ROOT)/flow/common/*) $(ILEX_ROOT)/constraints/$(1).func.sdc)
+	$$(call update_key,$$@,$$(BUILD_$(1))/synth.v $$(filter-out $(ROUTE_FILES),$$(wildcard $(ILEX_ROOT)/flow/$(1)/* $(ILEX_ROOT)/flow/common/*)) $(ILEX_ROOT)/constraints/$(1).func.sdc)
 
 $$(BUILD_$(1))/floorplan.done: $$(BUILD_$(1))/floorplan.key $$(BUILD_$(1))/synth.v
 	rm -rf $$(RESULTS_$(1)) $$(BUILD_$(1))/orfs/logs $$(BUILD_$(1))/orfs/reports $$(BUILD_$(1))/orfs/objects
@@ -90,6 +107,49 @@ $$(BUILD_$(1))/cts.key: FORCE $$(BUILD_$(1))/place.key
 $$(BUILD_$(1))/cts.done: $$(BUILD_$(1))/cts.key $$(BUILD_$(1))/$(1).placed.def
 	$$(ORFS_$(1)) clean_cts > /dev/null
 	$$(ORFS_$(1)) cts > $$(BUILD_$(1))/cts.log 2>&1 || (tail -40 $$(BUILD_$(1))/cts.log; exit 1)
+	touch $$@
+
+$$(BUILD_$(1))/grt.key: FORCE $$(BUILD_$(1))/cts.key
+	$$(call update_key,$$@,$$(BUILD_$(1))/cts.key $(ROUTE_FILES))
+
+$$(BUILD_$(1))/grt.done: $$(BUILD_$(1))/grt.key $$(BUILD_$(1))/cts.done
+	$$(ORFS_$(1)) clean_route clean_finish > /dev/null
+	$$(ORFS_ROUTE_$(1)) grt > $$(BUILD_$(1))/grt.log 2>&1 || (tail -40 $$(BUILD_$(1))/grt.log; exit 1)
+	touch $$@
+
+$$(BUILD_$(1))/route.done: $$(BUILD_$(1))/grt.done
+	$$(ORFS_ROUTE_$(1)) route > $$(BUILD_$(1))/route.log 2>&1 || (tail -40 $$(BUILD_$(1))/route.log; exit 1)
+	touch $$@
+
+$$(BUILD_$(1))/final.done: $$(BUILD_$(1))/route.done
+	$$(ORFS_ROUTE_$(1)) finish > $$(BUILD_$(1))/final.log 2>&1 || (tail -40 $$(BUILD_$(1))/final.log; exit 1)
+	cp $$(RESULTS_$(1))/6_final.def $$(BUILD_$(1))/final.def
+	cp $$(RESULTS_$(1))/6_final.v $$(BUILD_$(1))/final.v
+	cp $$(RESULTS_$(1))/6_final.gds $$(BUILD_$(1))/$(1).gds
+	cd $$(BUILD_$(1)) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$(BUILD_$(1))/final.def PICTURE_PNG=$$(BUILD_$(1))/final.png \
+		PICTURE_LEFS="$$(foreach m,fakeram_256x64 fakeregfile_128x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$$(m).lef)" \
+		$(OPENROAD) -no_init -exit $(ILEX_ROOT)/flow/common/route_picture.tcl > $$(BUILD_$(1))/final_picture.log 2>&1 \
+		|| echo "no picture: see $$(BUILD_$(1))/final_picture.log"
+	touch $$@
+
+# Views for the top, from 6_final with its extracted parasitics. Each Liberty view is written in a session
+# of its own, from the SDC without the driving cell, which names the slow library.
+$$(BUILD_$(1))/views.done: $$(BUILD_$(1))/final.done
+	rm -rf $$(BUILD_$(1))/views && mkdir -p $$(BUILD_$(1))/views/results/asap7/$(1)/base
+	cp $$(RESULTS_$(1))/6_final.odb $$(RESULTS_$(1))/6_final.spef $$(BUILD_$(1))/views/results/asap7/$(1)/base/
+	grep -v '^set_driving_cell' $$(RESULTS_$(1))/6_final.sdc > $$(BUILD_$(1))/views/results/asap7/$(1)/base/6_final.sdc
+	for corner in slow fast typical; do \
+		cd $$(BUILD_$(1))/views && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
+			DESIGN_CONFIG=$(ILEX_ROOT)/flow/$(1)/config.mk WORK_HOME=$$(BUILD_$(1))/views \
+			OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) CORNERS=$$$$corner \
+			'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+			do-generate_abstract > $$(BUILD_$(1))/views/abstract_$$$$corner.log 2>&1 || exit 1; \
+	done
+	cd $$(BUILD_$(1))/views && for f in $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib; do \
+		cp results/asap7/$(1)/base/$$$$f . || exit 1; done
+	cp $$(RESULTS_$(1))/6_final.gds $$(BUILD_$(1))/views/$(1).gds
+	cp $$(RESULTS_$(1))/6_final.v $$(BUILD_$(1))/views/$(1).v
+	cp $$(RESULTS_$(1))/6_final.spef $$(BUILD_$(1))/views/$(1).spef
 	touch $$@
 endef
 

@@ -36,8 +36,8 @@ module xcheck_tb;
 
   // PINS
   logic         scan_en = 1'b0;
-  logic [49:0]  scan_in = '0;
-  logic [49:0]  scan_out;
+  logic [54:0]  scan_in = '0;
+  logic [54:0]  scan_out;
 
   logic         hreq_valid = 1'b0;
   logic         hreq_ready;
