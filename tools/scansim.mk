@@ -10,7 +10,7 @@ SCANSIM_MARGIN ?= 64
 SCANSIM_NETLIST ?=
 SCANSIM_EXPECT ?=
 
-# Partition databases for the top, such as the copies under build/ilex_dir/abstracts that its views came from.
+# Partition databases for the top, such as the copies under build/LEVEL/views that its views came from.
 SCANSIM_BANK_DB ?=
 SCANSIM_SNOOP_DB ?=
 

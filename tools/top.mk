@@ -9,43 +9,26 @@ THREADS_ilex_dir := 4
 RESULTS_ilex_dir := $(BUILD_ilex_dir)/orfs/results/asap7/ilex_dir/base
 RTL_ilex_dir = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith(("rtl/bank/", "rtl/snoop/"))))' $(ILEX_ROOT)/design.json)
 
-# Views of the hardened partitions, as a stem that _slow.lib, _fast.lib, .lef and .gds complete. Until the
-# partition flows write views of their routed blocks, the abstracts below are written from their clock tree
-# stage, so that the clock pin carries the partition's own tree and insertion delay.
-ABSTRACTS_ilex_dir := $(BUILD_ilex_dir)/abstracts
-BANK_VIEWS ?= $(ABSTRACTS_ilex_dir)/ilex_bank/results/asap7/ilex_bank/base/ilex_bank
-SNOOP_VIEWS ?= $(ABSTRACTS_ilex_dir)/ilex_snoop/results/asap7/ilex_snoop/base/ilex_snoop
+# Views of the routed partitions, as a stem that _slow.lib, _fast.lib, _typical.lib, .lef, .gds, .v and .spef
+# complete. The partition flows write them (views-ilex_bank, views-ilex_snoop); the top never builds them, since
+# each partition runs on its own schedule in its own folder.
+BANK_VIEWS ?= $(ILEX_ROOT)/build/ilex_bank/views/ilex_bank
+SNOOP_VIEWS ?= $(ILEX_ROOT)/build/ilex_snoop/views/ilex_snoop
 BLOCK_LIBS_ilex_dir = $(BANK_VIEWS)_slow.lib $(SNOOP_VIEWS)_slow.lib
-ORFS_ilex_dir = cd $(BUILD_ilex_dir) && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_BASE_ilex_dir = cd $(BUILD_ilex_dir) && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ILEX_ROOT)/flow/ilex_dir/config.mk WORK_HOME=$(BUILD_ilex_dir)/orfs \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS_ilex_dir) ILEX_BANK_VIEWS=$(BANK_VIEWS) ILEX_SNOOP_VIEWS=$(SNOOP_VIEWS) \
+	OPENROAD_EXE=$(LAYPNR) ILEX_BANK_VIEWS=$(BANK_VIEWS) ILEX_SNOOP_VIEWS=$(SNOOP_VIEWS) \
+	LEVEL_FUNC_SDC=$(ILEX_ROOT)/constraints/ilex_dir.func.sdc \
 	-o $(RESULTS_ilex_dir)/1_2_yosys.v -o $(RESULTS_ilex_dir)/1_2_yosys.sdc
+ORFS_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(THREADS_ilex_dir)
+ORFS_ROUTE_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(ROUTE_THREADS_ilex_dir)
 
-# PARTITION ABSTRACTS
-# One session a corner, from an SDC without the driving cell, which names the slow library. The typical view
-# serves the power and early checks. The rule reads the partition's database where it lies and never builds it, because the partition flow
-# runs on its own schedule in its own folder.
-define abstract_rules
-$(ABSTRACTS_ilex_dir)/$(1)/results/asap7/$(1)/base/$(1)_slow.lib: $(wildcard $(ILEX_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base/4_cts.odb)
-	rm -rf $(ABSTRACTS_ilex_dir)/$(1) && mkdir -p $(ABSTRACTS_ilex_dir)/$(1)/results/asap7/$(1)/base
-	cp $(ILEX_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base/4_cts.odb $(ABSTRACTS_ilex_dir)/$(1)/results/asap7/$(1)/base/
-	grep -v '^set_driving_cell' $(ILEX_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base/4_cts.sdc \
-		> $(ABSTRACTS_ilex_dir)/$(1)/results/asap7/$(1)/base/4_cts.sdc
-	sha256sum $(ABSTRACTS_ilex_dir)/$(1)/results/asap7/$(1)/base/4_cts.odb > $(ABSTRACTS_ilex_dir)/$(1)/source.sha256
-	for corner in slow fast typical; do \
-		cd $(ABSTRACTS_ilex_dir)/$(1) && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
-			DESIGN_CONFIG=$(ILEX_ROOT)/flow/$(1)/config.mk WORK_HOME=$(ABSTRACTS_ilex_dir)/$(1) \
-			OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS_ilex_dir) CORNERS=$$$$corner \
-			'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=4_cts \
-			do-generate_abstract > $(ABSTRACTS_ilex_dir)/$(1)/abstract_$$$$corner.log 2>&1 || exit 1; \
-	done
-endef
-
-$(foreach level,ilex_bank ilex_snoop,$(eval $(call abstract_rules,$(level))))
-
-.PHONY: synth-ilex_dir place-ilex_dir early-ilex_dir floorplan-check-ilex_dir
+.PHONY: synth-ilex_dir place-ilex_dir early-ilex_dir floorplan-check-ilex_dir grt-ilex_dir route-ilex_dir final-ilex_dir
 synth-ilex_dir: $(BUILD_ilex_dir)/synth.v
 place-ilex_dir: $(BUILD_ilex_dir)/ilex_dir.placed.def
+grt-ilex_dir: $(BUILD_ilex_dir)/grt.done
+route-ilex_dir: $(BUILD_ilex_dir)/route.done
+final-ilex_dir: $(BUILD_ilex_dir)/final.done
 early-ilex_dir: $(BUILD_ilex_dir)/ilex_dir.placed.def
 	cd $(ILEX_ROOT) && $(SIGNOFF) run signoff/ilex_dir.toml --early build/ilex_dir/ilex_dir.placed.def \
 		-D bank_views=$(BANK_VIEWS) -D snoop_views=$(SNOOP_VIEWS)
@@ -80,3 +63,28 @@ $(BUILD_ilex_dir)/ilex_dir.placed.def: $(BUILD_ilex_dir)/synth.v $(wildcard $(IL
 		PICTURE_LEFS="$(BANK_VIEWS).lef $(SNOOP_VIEWS).lef" \
 		$(OPENROAD) -no_init -exit $(ILEX_ROOT)/flow/ilex_dir/picture.tcl > $(BUILD_ilex_dir)/picture.log 2>&1 \
 		|| echo "no picture: see $(BUILD_ilex_dir)/picture.log"
+
+# ROUTING
+# As at the partitions. The top's GDS holds the partitions' GDS, merged by the flow.
+$(BUILD_ilex_dir)/grt.key: FORCE $(BUILD_ilex_dir)/ilex_dir.placed.def
+	$(call update_key,$@,$(BUILD_ilex_dir)/ilex_dir.placed.def $(ROUTE_FILES))
+
+$(BUILD_ilex_dir)/grt.done: $(BUILD_ilex_dir)/grt.key
+	$(ORFS_ilex_dir) clean_route clean_finish > /dev/null
+	$(ORFS_ROUTE_ilex_dir) grt > $(BUILD_ilex_dir)/grt.log 2>&1 || (tail -40 $(BUILD_ilex_dir)/grt.log; exit 1)
+	touch $@
+
+$(BUILD_ilex_dir)/route.done: $(BUILD_ilex_dir)/grt.done
+	$(ORFS_ROUTE_ilex_dir) route > $(BUILD_ilex_dir)/route.log 2>&1 || (tail -40 $(BUILD_ilex_dir)/route.log; exit 1)
+	touch $@
+
+$(BUILD_ilex_dir)/final.done: $(BUILD_ilex_dir)/route.done
+	$(ORFS_ROUTE_ilex_dir) finish > $(BUILD_ilex_dir)/final.log 2>&1 || (tail -40 $(BUILD_ilex_dir)/final.log; exit 1)
+	cp $(RESULTS_ilex_dir)/6_final.def $(BUILD_ilex_dir)/final.def
+	cp $(RESULTS_ilex_dir)/6_final.v $(BUILD_ilex_dir)/final.v
+	cp $(RESULTS_ilex_dir)/6_final.gds $(BUILD_ilex_dir)/final.gds
+	cd $(BUILD_ilex_dir) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_ilex_dir)/final.def \
+		PICTURE_PNG=$(BUILD_ilex_dir)/final.png PICTURE_LEFS="$(BANK_VIEWS).lef $(SNOOP_VIEWS).lef" \
+		$(OPENROAD) -no_init -exit $(ILEX_ROOT)/flow/common/route_picture.tcl > $(BUILD_ilex_dir)/final_picture.log 2>&1 \
+		|| echo "no picture: see $(BUILD_ilex_dir)/final_picture.log"
+	touch $@
