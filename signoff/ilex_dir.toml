@@ -1,11 +1,10 @@
 include = "signoff/ilex_dir.limits.toml"
 design = "design.json"
 
-# Views of the hardened partitions, as a stem that .lef, .gds and the corner libraries complete. These are
-# abstracts written from the partitions' placement until their routed views exist.
+# Views of the routed partitions, as a stem that .lef, .gds and the corner libraries complete.
 [vars]
-bank_views = "build/ilex_dir/abstracts/ilex_bank/results/asap7/ilex_bank/base/ilex_bank"
-snoop_views = "build/ilex_dir/abstracts/ilex_snoop/results/asap7/ilex_snoop/base/ilex_snoop"
+bank_views = "build/ilex_bank/views/ilex_bank"
+snoop_views = "build/ilex_snoop/views/ilex_snoop"
 layout = "build/ilex_dir/final"
 
 [files]
