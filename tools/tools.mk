@@ -115,6 +115,8 @@ $$(BUILD_$(1))/grt.key: FORCE $$(BUILD_$(1))/cts.key
 $$(BUILD_$(1))/grt.done: $$(BUILD_$(1))/grt.key $$(BUILD_$(1))/cts.done
 	$$(ORFS_$(1)) clean_route clean_finish > /dev/null
 	$$(ORFS_ROUTE_$(1)) grt > $$(BUILD_$(1))/grt.log 2>&1 || (tail -40 $$(BUILD_$(1))/grt.log; exit 1)
+	sed -n '/^ILEX functional timing at global route/,$$$$p' $$(BUILD_$(1))/orfs/logs/asap7/$(1)/base/5_1_grt.log \
+		> $$(BUILD_$(1))/grt_report.log
 	touch $$@
 
 $$(BUILD_$(1))/route.done: $$(BUILD_$(1))/grt.done
@@ -123,6 +125,8 @@ $$(BUILD_$(1))/route.done: $$(BUILD_$(1))/grt.done
 
 $$(BUILD_$(1))/final.done: $$(BUILD_$(1))/route.done
 	$$(ORFS_ROUTE_$(1)) finish > $$(BUILD_$(1))/final.log 2>&1 || (tail -40 $$(BUILD_$(1))/final.log; exit 1)
+	sed -n '/^ILEX functional timing on the routed layout/,$$$$p' $$(BUILD_$(1))/orfs/logs/asap7/$(1)/base/6_report.log \
+		> $$(BUILD_$(1))/final_report.log
 	cp $$(RESULTS_$(1))/6_final.def $$(BUILD_$(1))/final.def
 	cp $$(RESULTS_$(1))/6_final.v $$(BUILD_$(1))/final.v
 	cp $$(RESULTS_$(1))/6_final.gds $$(BUILD_$(1))/$(1).gds

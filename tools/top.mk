@@ -72,6 +72,8 @@ $(BUILD_ilex_dir)/grt.key: FORCE $(BUILD_ilex_dir)/ilex_dir.placed.def
 $(BUILD_ilex_dir)/grt.done: $(BUILD_ilex_dir)/grt.key
 	$(ORFS_ilex_dir) clean_route clean_finish > /dev/null
 	$(ORFS_ROUTE_ilex_dir) grt > $(BUILD_ilex_dir)/grt.log 2>&1 || (tail -40 $(BUILD_ilex_dir)/grt.log; exit 1)
+	sed -n '/^ILEX functional timing at global route/,$$p' $(BUILD_ilex_dir)/orfs/logs/asap7/ilex_dir/base/5_1_grt.log \
+		> $(BUILD_ilex_dir)/grt_report.log
 	touch $@
 
 $(BUILD_ilex_dir)/route.done: $(BUILD_ilex_dir)/grt.done
@@ -80,6 +82,8 @@ $(BUILD_ilex_dir)/route.done: $(BUILD_ilex_dir)/grt.done
 
 $(BUILD_ilex_dir)/final.done: $(BUILD_ilex_dir)/route.done
 	$(ORFS_ROUTE_ilex_dir) finish > $(BUILD_ilex_dir)/final.log 2>&1 || (tail -40 $(BUILD_ilex_dir)/final.log; exit 1)
+	sed -n '/^ILEX functional timing on the routed layout/,$$p' $(BUILD_ilex_dir)/orfs/logs/asap7/ilex_dir/base/6_report.log \
+		> $(BUILD_ilex_dir)/final_report.log
 	cp $(RESULTS_ilex_dir)/6_final.def $(BUILD_ilex_dir)/final.def
 	cp $(RESULTS_ilex_dir)/6_final.v $(BUILD_ilex_dir)/final.v
 	cp $(RESULTS_ilex_dir)/6_final.gds $(BUILD_ilex_dir)/final.gds
