@@ -40,7 +40,8 @@ proc reserve_hold_band {inst pin_side} {
   puts "[$inst getName]: $inputs driven inputs, hold band [format %.2f $width] um on the $pin_side"
 }
 
-# Places a macro with its lower-left corner at x, y (um), snapped down to the site and row grid of the core.
+# Places a macro with its lower-left corner near x, y (um), snapped down to the row grid of the core.
+# place_macro then moves it onto the routing tracks, since the router finds no access to pins between tracks.
 proc place_macro_at {inst x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -50,9 +51,11 @@ proc place_macro_at {inst x y orient} {
   set row_height [$site getHeight]
   set x [expr {[$core xMin] + (round($x * $dbu) - [$core xMin]) / $site_width * $site_width}]
   set y [expr {[$core yMin] + (round($y * $dbu) - [$core yMin]) / $row_height * $row_height}]
-  $inst setOrient $orient
-  $inst setLocation $x $y
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts "[$inst getName] at [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orient"
 }
 
 proc macros_of {master_name} {
