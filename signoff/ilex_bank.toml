@@ -23,6 +23,11 @@ model = ["sim/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# The bench runs the whole slice, so the snoop engine's memory needs its model here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -19,6 +19,15 @@ sdc = ["constraints/ilex_snoop.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]
 
+# The bench runs the whole slice, so the banks' memories need their models here too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -96,3 +96,51 @@ foreach entry $::macro_clock_pins {
   incr index
 }
 global_connect
+
+# BALANCE
+# A leaf buffer's input comes at a different time on each branch, so some copies came out 80 ps later than
+# the others (585 against 475 to 515 ps in the bank), and the paths that these SRAMs launch missed setup.
+# Once the timer has the tree, a copy that is more than the band later than the earliest macro pin moves up
+# one level, onto the net that feeds its leaf buffer's driver. Called from the tree step after the SDC.
+proc balance_macro_clocks {band rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach entry $::macro_clock_pins {
+      set iterm [lindex $entry 0]
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend arrivals [list $iterm [get_property $pin arrival_max_rise]]
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap pair $arrivals {lindex $pair 1}]]
+    set moved 0
+    foreach pair $arrivals {
+      lassign $pair iterm arrival
+      if {$arrival <= $earliest + $band} continue
+      set copy ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set copy [$other getInst]
+        }
+      }
+      set feed [[$copy findITerm A] getNet]
+      set parent ""
+      foreach other [$feed getITerms] {
+        if {[$other isOutputSignal]} {
+          set parent [$other getInst]
+        }
+      }
+      if {$parent eq "" || [$parent findITerm A] eq "NULL" || [[$parent findITerm A] getNet] eq "NULL"} continue
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect [[$parent findITerm A] getNet]
+      puts "Round $round: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.1f $arrival] ps, moved up past [$parent getName]"
+      incr moved
+    }
+    if {$moved == 0} break
+  }
+  estimate_parasitics -placement
+  foreach entry $::macro_clock_pins {
+    set iterm [lindex $entry 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts "[get_full_name $pin] arrives at [format %.1f [get_property $pin arrival_max_rise]] ps"
+  }
+}

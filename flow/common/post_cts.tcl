@@ -5,7 +5,7 @@ source [file dirname [file normalize [info script]]]/macro_clock_attach.tcl
 # at the registers. The flow has unset SDC_FILE by this step, so the path comes as LEVEL_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
-estimate_parasitics -placement
+balance_macro_clocks 25 3
 
 # TIMING REPAIR
 repair_timing_helper -setup

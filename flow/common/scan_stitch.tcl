@@ -122,10 +122,19 @@ foreach order $chains scan_input $scan_inputs {
     }
   }
 
-  # The RTL ties each scan output low until this point.
+  # The RTL ties each scan output low until this point. The last flop's output also feeds logic, so the port
+  # gets a buffer of its own, set down at the pin.
   set tied [$scan_output getNet]
   $scan_output disconnect
-  $scan_output connect $previous
+  set number [string trim $index {[]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$number]
+  set port_net [odb::dbNet_create $block scan_out_net_$number]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_output connect $port_net
+  set pin_box [[lindex [$scan_output getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     foreach iterm [$tied getITerms] {
       set inst [$iterm getInst]

@@ -26,9 +26,11 @@ foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 
   $channel setSoft
 }
 
-# HOST PORT REGISTERS AT THE EAST END OF THE STRIP
-# The hreq_ and hrsp_ registers are kept within 45 um of the east edge, below the row. Left free, the placer
-# drew the request port flops 270 um west toward the banks, and the 620 ps budgets then went on buffers.
+# HOST PORT AT THE EAST END OF THE STRIP
+# The host port, its per-bank queues and the hrsp_ registers are kept within 60 um of the east edge, below the
+# row. Left free, the placer drew the request port flops 270 um west toward the banks, and the 620 ps budgets
+# then went on buffers. With the per-bank queues left outside a 45 um region, they piled up in a wall along
+# its west side, and the detailed router left 1,227 violations there. Other cells may enter the region.
 set dbu [$block getDbUnitsPerMicron]
 set row_bottom [$die yMax]
 foreach inst [$block getInsts] {
@@ -37,13 +39,13 @@ foreach inst [$block getInsts] {
   }
 }
 set host_region [odb::dbRegion_create $block host_port_registers]
-odb::dbBox_create $host_region [expr {[$die xMax] - round(45.0 * $dbu)}] [$die yMin] [$die xMax] \
+$host_region setRegionType INCLUSIVE
+odb::dbBox_create $host_region [expr {[$die xMax] - round(60.0 * $dbu)}] [$die yMin] [$die xMax] \
   [expr {$row_bottom - round(1.08 * $dbu)}]
 set host_group [odb::dbGroup_create $host_region host_port_registers]
 set host_registers 0
 foreach inst [$block getInsts] {
-  if {[string match {u_host_port.u_port.*} [$inst getName]] ||
-      [string match {u_host_port.check_*} [$inst getName]] ||
+  if {[string match {u_host_port.*} [$inst getName]] ||
       [string match {u_drs_path.u_rsp_port.*} [$inst getName]]} {
     $host_group addInst $inst
     incr host_registers
