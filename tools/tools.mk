@@ -14,7 +14,11 @@ ROUTE_THREADS_ilex_snoop := 4
 ROUTE_THREADS_ilex_dir := 8
 
 # Files that only the routing stages read. The floorplan key leaves them out.
-ROUTE_FILES := $(ILEX_ROOT)/flow/common/route.mk $(wildcard $(ILEX_ROOT)/flow/common/route_*.tcl)
+ROUTE_FILES := $(ILEX_ROOT)/flow/common/route.mk $(wildcard $(ILEX_ROOT)/flow/common/route_*.tcl) \
+	$(ILEX_ROOT)/tools/hooks/route_repair.tcl
+
+# The router's own repair on extracted parasitics, between detailed routing and the fillers.
+ROUTE_HOOKS := POST_DETAIL_ROUTE_TCL=$(ILEX_ROOT)/tools/hooks/route_repair.tcl
 
 LEVELS ?= ilex_bank ilex_snoop
 
@@ -47,7 +51,7 @@ BUILD_$(1) := $(ILEX_ROOT)/build/$(1)
 RESULTS_$(1) := $$(BUILD_$(1))/orfs/results/asap7/$(1)/base
 RTL_$(1) = $$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$(DESIGN_JSON_$(1)))
 ORFS_$(1) = $$(ORFS_BASE_$(1)) NUM_CORES=$(PNR_THREADS)
-ORFS_ROUTE_$(1) = $$(ORFS_BASE_$(1)) NUM_CORES=$(ROUTE_THREADS_$(1))
+ORFS_ROUTE_$(1) = $$(ORFS_BASE_$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) $(ROUTE_HOOKS)
 ORFS_BASE_$(1) = cd $$(BUILD_$(1)) && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ILEX_ROOT)/flow/$(1)/config.mk WORK_HOME=$$(BUILD_$(1))/orfs \
 	OPENROAD_EXE=$(LAYPNR) \
