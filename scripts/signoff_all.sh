@@ -33,7 +33,7 @@ run flow_ilex_dir make final-ilex_dir
 # One whole run at a time, since each takes much of the memory. The top's levels check reads the partitions'
 # runs from their default folders.
 for level in ilex_bank ilex_snoop ilex_dir; do
-  run "signoff_$level" signoff run "signoff/$level.toml" -j 4
+  run "signoff_$level" signoff run "signoff/$level.toml" -j 4 --record
   grep -v "^PASS" "$log/signoff_$level.log" | tail -n 40
 done
 
