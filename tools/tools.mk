@@ -91,6 +91,9 @@ $$(BUILD_$(1))/floorplan.done: $$(BUILD_$(1))/floorplan.key $$(BUILD_$(1))/synth
 	cp $$(BUILD_$(1))/synth.v $$(RESULTS_$(1))/1_2_yosys.v
 	echo "source $(ILEX_ROOT)/flow/$(1)/flow.sdc" > $$(RESULTS_$(1))/1_2_yosys.sdc
 	$$(ORFS_$(1)) floorplan > $$(BUILD_$(1))/floorplan.log 2>&1 || (tail -40 $$(BUILD_$(1))/floorplan.log; exit 1)
+	printf 'read_db %s\nwrite_def %s\n' $$(RESULTS_$(1))/2_floorplan.odb $$(BUILD_$(1))/$(1).floorplan.def \
+		> $$(BUILD_$(1))/floorplan_def.tcl
+	$(LAYPNR) -no_init -exit $$(BUILD_$(1))/floorplan_def.tcl > $$(BUILD_$(1))/floorplan_def.log 2>&1
 	touch $$@
 
 $$(BUILD_$(1))/place.key: FORCE $$(BUILD_$(1))/floorplan.key
