@@ -36,9 +36,9 @@ step() {
 }
 
 # FUNCTION
-# The bench and its mutants need only the sources, so they run beside the layout.
+# The bench, its coverage and its mutants need only the sources, so they run beside the layout.
 function_checks() {
-  step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function_top
+  step function_top signoff run signoff/ilex_dir.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function_top
   step function_bank signoff run signoff/ilex_bank.toml --only lock,design --out build/signoff/ci_function_bank
   step function_snoop signoff run signoff/ilex_snoop.toml --only lock,design --out build/signoff/ci_function_snoop
   step reference_model python3 model/ilex_ref.py --self-test
@@ -51,29 +51,32 @@ function_checks > build/ci_function.log 2>&1 &
 function_pid=$!
 
 # PARTITIONS
-# Two make processes, not one with -j, so that each stock flow keeps its own job slots.
+# Through detailed routing and the views that the top reads. Two make processes, not one with -j, so that each
+# stock flow keeps its own job slots.
 partitions() {
-  make cts-ilex_bank > build/ci_cts_ilex_bank.log 2>&1 &
+  make views-ilex_bank > build/ci_flow_ilex_bank.log 2>&1 &
   local bank=$!
-  make cts-ilex_snoop > build/ci_cts_ilex_snoop.log 2>&1 &
+  make views-ilex_snoop > build/ci_flow_ilex_snoop.log 2>&1 &
   local snoop=$!
   local status=0
   wait "$bank" || status=1
   wait "$snoop" || status=1
-  tail -n 15 build/ci_cts_ilex_bank.log build/ci_cts_ilex_snoop.log
+  tail -n 15 build/ci_flow_ilex_bank.log build/ci_flow_ilex_snoop.log
   return "$status"
 }
 
-step place_partitions partitions
+step route_partitions partitions
 for level in ilex_bank ilex_snoop; do
   step "early_$level" make "early-$level"
   step "equivalence_$level" make "equiv-$level"
   # Chains are traced by the scan step.
-  step "floorplan_$level" python3 scripts/check_floorplan.py --no-chains "$level" "build/$level/$level.placed.def"
+  step "floorplan_$level" python3 scripts/check_floorplan.py --no-chains "$level" "build/$level/final.def"
+  step "utilization_$level" python3 scripts/check_floorplan.py --no-chains --stage floorplan "$level" \
+    "build/$level/$level.floorplan.def"
 done
 
 # TOP
-step place_top make place-ilex_dir
+step route_top make final-ilex_dir
 step early_top make early-ilex_dir
 step equivalence_top make equiv-ilex_dir
 step floorplan_top make floorplan-check-ilex_dir
@@ -83,11 +86,16 @@ step scan make scan
 # After the top's synthesis, so that its netlist runs too.
 step four_state make xcheck
 
-# SLACK
-step slack python3 scripts/slack_gate.py \
-  ilex_bank=build/ilex_bank/placed_report.log \
-  ilex_snoop=build/ilex_snoop/placed_report.log \
-  ilex_dir=build/ilex_dir/cts_report.log
+# SLACK AND ROUTING
+# Functional setup and hold on the extracted parasitics of each routed level, and the router's violations.
+step slack python3 scripts/slack_gate.py --hold \
+  ilex_bank=build/ilex_bank/final_report.log \
+  ilex_snoop=build/ilex_snoop/final_report.log \
+  ilex_dir=build/ilex_dir/final_report.log
+step routing python3 scripts/route_gate.py \
+  ilex_bank=build/ilex_bank/orfs/reports/asap7/ilex_bank/base/5_route_drc.rpt \
+  ilex_snoop=build/ilex_snoop/orfs/reports/asap7/ilex_snoop/base/5_route_drc.rpt \
+  ilex_dir=build/ilex_dir/orfs/reports/asap7/ilex_dir/base/5_route_drc.rpt
 
 wait "$function_pid"
 cat build/ci_function.log

@@ -46,11 +46,17 @@ run scan make scan
 run four_state make xcheck
 for level in ilex_bank ilex_snoop; do
   run "floorplan_$level" python3 scripts/check_floorplan.py --no-chains "$level" "build/$level/final.def"
+  run "utilization_$level" python3 scripts/check_floorplan.py --no-chains --stage floorplan "$level" \
+    "build/$level/$level.floorplan.def"
 done
 run floorplan_ilex_dir python3 scripts/check_floorplan.py --no-chains ilex_dir build/ilex_dir/final.def \
   --lef build/ilex_bank/views/ilex_bank.lef --lef build/ilex_snoop/views/ilex_snoop.lef
 run slack python3 scripts/slack_gate.py --hold ilex_bank=build/ilex_bank/final_report.log \
   ilex_snoop=build/ilex_snoop/final_report.log ilex_dir=build/ilex_dir/final_report.log
+run routing python3 scripts/route_gate.py \
+  ilex_bank=build/ilex_bank/orfs/reports/asap7/ilex_bank/base/5_route_drc.rpt \
+  ilex_snoop=build/ilex_snoop/orfs/reports/asap7/ilex_snoop/base/5_route_drc.rpt \
+  ilex_dir=build/ilex_dir/orfs/reports/asap7/ilex_dir/base/5_route_drc.rpt
 
 if [ -n "$failures" ]; then
   echo "failed:$failures"
