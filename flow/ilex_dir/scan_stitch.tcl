@@ -59,11 +59,22 @@ if {$first_clock eq "pclk"} {
 }
 source $::env(ILEX_ROOT)/flow/common/scan_stitch.tcl
 
+# The chain's last flop sits behind the scan output's buffer.
 set last_port [regsub {^scan_in} $pclk_port scan_out]
 set last_net [[$block findBTerm $last_port] getNet]
-foreach iterm [$last_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set last_clock [clock_port [[$iterm getInst] findITerm CLK]]
+set last_clock ""
+while {$last_net ne "NULL" && $last_clock eq ""} {
+  set driver ""
+  foreach iterm [$last_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} break
+  if {[$driver findITerm CLK] ne "NULL"} {
+    set last_clock [clock_port [$driver findITerm CLK]]
+  } else {
+    set last_net [[$driver findITerm A] getNet]
   }
 }
 if {$last_clock ne "pclk"} {
