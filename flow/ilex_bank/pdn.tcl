@@ -6,12 +6,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails on every row, M5 straps up and M6 straps across, which are also the partition's supply pins.
-# The straps stand 5.4 um apart, twenty rows, so no rail runs more than 2.7 um to a via stack. Nothing goes
-# above M6, so the V6 spacing that needs -cut_pitch does not arise here.
+# The M6 straps stand 5.4 um apart, twenty rows. The M5 straps stand 2.7 um apart, because at 5.4 um the drop
+# at the tracker's register file came to 1.01% against the bank's 1%. Nothing goes above M6, so the V6 spacing
+# that needs -cut_pitch does not arise here.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
