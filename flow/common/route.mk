@@ -10,3 +10,6 @@ export POST_GLOBAL_ROUTE_TCL = $(ROUTE_COMMON_DIR)/route_grt_report.tcl
 # The final report reads the extracted parasitics for each corner and times the functional mode.
 export PRE_FINAL_REPORT_TCL = $(ROUTE_COMMON_DIR)/route_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(ROUTE_COMMON_DIR)/route_final_report.tcl
+
+# The fakeram and fakeregfile masters have no layout, so the GDS merge leaves them empty.
+export GDS_ALLOW_EMPTY = fake.*

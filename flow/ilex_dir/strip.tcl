@@ -26,11 +26,9 @@ foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 
   $channel setSoft
 }
 
-# HOST PORT AT THE EAST END OF THE STRIP
-# The host port, its per-bank queues and the hrsp_ registers are kept within 60 um of the east edge, below the
-# row. Left free, the placer drew the request port flops 270 um west toward the banks, and the 620 ps budgets
-# then went on buffers. With the per-bank queues left outside a 45 um region, they piled up in a wall along
-# its west side, and the detailed router left 1,227 violations there. Other cells may enter the region.
+# HOST PORT REGISTERS AT THE EAST END OF THE STRIP
+# The hreq_ and hrsp_ registers are kept within 45 um of the east edge, below the row. Left free, the placer
+# drew the request port flops 270 um west toward the banks, and the 620 ps budgets then went on buffers.
 set dbu [$block getDbUnitsPerMicron]
 set row_bottom [$die yMax]
 foreach inst [$block getInsts] {
@@ -39,16 +37,53 @@ foreach inst [$block getInsts] {
   }
 }
 set host_region [odb::dbRegion_create $block host_port_registers]
-$host_region setRegionType INCLUSIVE
-odb::dbBox_create $host_region [expr {[$die xMax] - round(60.0 * $dbu)}] [$die yMin] [$die xMax] \
+odb::dbBox_create $host_region [expr {[$die xMax] - round(45.0 * $dbu)}] [$die yMin] [$die xMax] \
   [expr {$row_bottom - round(1.08 * $dbu)}]
 set host_group [odb::dbGroup_create $host_region host_port_registers]
 set host_registers 0
+set queue_cells {}
 foreach inst [$block getInsts] {
-  if {[string match {u_host_port.*} [$inst getName]] ||
-      [string match {u_drs_path.u_rsp_port.*} [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match {u_host_port.u_port.*} $name] || [string match {u_host_port.check_*} $name] ||
+      [string match {u_drs_path.u_rsp_port.*} $name]} {
     $host_group addInst $inst
     incr host_registers
+  } elseif {[string match {u_host_port.g_bank*.u_queue.*} $name]} {
+    lappend queue_cells $name
   }
 }
 puts "Host port registers kept at the east end: $host_registers"
+
+# The per-bank read queues hang between the port registers and the strip, and pulled against the region's
+# west side they stood in a wall at full density, where the detailed router left 1,227 violations. Padding
+# spreads them out. Widening the region to take them in put it under the snoop engine's pins and overflowed
+# global routing.
+set_placement_padding -instances [get_cells $queue_cells] -left 6 -right 6
+puts "Per-bank queue cells padded: [llength $queue_cells]"
+
+# RWD PIPELINE ALONG THE STRIP
+# The RwD data runs from the snoop engine's south pins to the west edge in three register stages. Left free, the
+# placer drew the writeback stage 170 um west of the engine and the halfway stage 45 um from the west edge, so
+# one stage carried 290 um of wire and missed setup by 58 ps. Each stage gets its own stretch of the strip.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ilex_snoop"} {
+    set snoop_box [$inst getBBox]
+  }
+}
+set strip_top [expr {$row_bottom - round(1.08 * $dbu)}]
+set stages [list \
+  rwd_writeback u_bank_xbar.u_wb.* [expr {[$snoop_box xMin] - round(30.0 * $dbu)}] [expr {[$die xMax] - round(46.0 * $dbu)}] \
+  rwd_halfway u_cxl_port.u_rwd_halfway.* [expr {[$die xMax] / 2 - round(30.0 * $dbu)}] [expr {[$die xMax] / 2 + round(30.0 * $dbu)}]]
+foreach {name pattern x0 x1} $stages {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 [$die yMin] $x1 $strip_top
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "$name: $members cells between [expr {double($x0) / $dbu}] and [expr {double($x1) / $dbu}] um"
+}
