@@ -439,6 +439,44 @@ utilization, with flops counted as the scan flops that replace them.
 
 The wider banks make the row, not the strip, set the 2:1 outline, so the strip has more height than its wires need.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline below follows from the frozen RTL (``TRACKER_DEPTH`` 86, 16-entry per-bank queues in the top) and is
+the one that the flow builds. Each partition's core is 204.12 um tall, the height of four ways and the south band,
+with a 1.08 um margin on every side. Its width is the cell area, macros included and flops counted as the scan flops
+that replace them, over the starting utilization and the core height, rounded up to 0.432 um, the step where the
+0.054 um sites and the 0.048 um M5 tracks meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Result
+   * - Bank
+     - 13,786.9 um2 / 0.62 / 204.12 um = 108.94 um, rounded to 109.296 um, plus 2 x 1.08 um
+     - 111.456 x 206.28 um
+   * - Snoop engine
+     - 8,372.1 um2 / 0.64 / 204.12 um = 64.09 um, rounded to 64.368 um, plus 2 x 1.08 um
+     - 66.528 x 206.28 um
+   * - Row
+     - 4 x 111.456 + 66.528 + 4 channels of 10.368 um
+     - 553.824 um
+   * - Height
+     - the larger of the row plus a 60.48 um strip (266.76 um) and half the row plus two 15 um port columns
+       (291.91 um), rounded up to whole 0.27 um rows
+     - 292.14 um
+   * - Outline
+     - 2:1, so twice the height
+     - 584.28 x 292.14 um (170,692 um2)
+   * - Strip
+     - height less the row
+     - 85.86 um
+
+Since the row sets the height, the strip is 25 um taller than its wires first needed, and the port columns are 15.2 um
+wide on each side of the row.
+
 Partitions and strip
 ~~~~~~~~~~~~~~~~~~~~
 
