@@ -2,7 +2,6 @@
 source $::env(ILEX_FLOW)/scan_order.tcl
 
 source $::env(ILEX_FLOW)/bank_clocks.tcl
-source $::env(ILEX_FLOW)/host_clocks.tcl
 
 # PORT BUDGETS ON THE TREE
 # The SDC is read again once the tree stands, so that port delays count from the mean arrival at the
