@@ -15,12 +15,8 @@ RTL_ilex_dir = $(shell python3 -c 'import json, sys; print(" ".join(f for f in j
 BANK_VIEWS ?= $(ILEX_ROOT)/build/ilex_bank/views/ilex_bank
 SNOOP_VIEWS ?= $(ILEX_ROOT)/build/ilex_snoop/views/ilex_snoop
 BLOCK_LIBS_ilex_dir = $(BANK_VIEWS)_slow.lib $(SNOOP_VIEWS)_slow.lib
-# The tree builder may spend up to 60 ps of skew on the top's data paths. The hrsp_ select flops take the raw
-# ready against a 620 ps input budget and need a late clock, and the hrsp_ data registers an early one.
-TOP_CTS_TOOL_ARGS := -useful_skew 60
 ORFS_BASE_ilex_dir = cd $(BUILD_ilex_dir) && nice make --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ILEX_ROOT)/flow/ilex_dir/config.mk WORK_HOME=$(BUILD_ilex_dir)/orfs \
-	'ILEX_CTS_TOOL_ARGS=$(TOP_CTS_TOOL_ARGS)' \
 	OPENROAD_EXE=$(LAYPNR) ILEX_BANK_VIEWS=$(BANK_VIEWS) ILEX_SNOOP_VIEWS=$(SNOOP_VIEWS) \
 	LEVEL_FUNC_SDC=$(ILEX_ROOT)/constraints/ilex_dir.func.sdc \
 	-o $(RESULTS_ilex_dir)/1_2_yosys.v -o $(RESULTS_ilex_dir)/1_2_yosys.sdc
