@@ -59,10 +59,7 @@ export POST_GLOBAL_PLACE_TCL = $(ILEX_FLOW)/scan_stitch.tcl
 # CLOCK TREE AND REPAIR
 # The partitions' clock pins carry their own insertion delay in their views, and the tree is balanced to it,
 # so that the top's flops sit at the partitions' registers.
-# ILEX_CTS_TOOL_ARGS carries the tree builder's own options, from the make include that runs it.
-export ILEX_CTS_TOOL_ARGS ?=
-export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_size 24 -max_skew 60 \
-	$(ILEX_CTS_TOOL_ARGS)
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_size 24 -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ILEX_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
