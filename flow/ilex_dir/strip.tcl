@@ -60,30 +60,3 @@ puts "Host port registers kept at the east end: $host_registers"
 # global routing.
 set_placement_padding -instances [get_cells $queue_cells] -left 6 -right 6
 puts "Per-bank queue cells padded: [llength $queue_cells]"
-
-# RWD PIPELINE ALONG THE STRIP
-# The RwD data runs from the snoop engine's south pins to the west edge in three register stages. Left free, the
-# placer drew the writeback stage 170 um west of the engine and the halfway stage 45 um from the west edge, so
-# one stage carried 290 um of wire and missed setup by 58 ps. Each stage gets its own stretch of the strip.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ilex_snoop"} {
-    set snoop_box [$inst getBBox]
-  }
-}
-set strip_top [expr {$row_bottom - round(1.08 * $dbu)}]
-set stages [list \
-  rwd_writeback u_bank_xbar.u_wb.* [expr {[$snoop_box xMin] - round(30.0 * $dbu)}] [expr {[$die xMax] - round(46.0 * $dbu)}] \
-  rwd_halfway u_cxl_port.u_rwd_halfway.* [expr {[$die xMax] / 2 - round(30.0 * $dbu)}] [expr {[$die xMax] / 2 + round(30.0 * $dbu)}]]
-foreach {name pattern x0 x1} $stages {
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x0 [$die yMin] $x1 $strip_top
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "$name: $members cells between [expr {double($x0) / $dbu}] and [expr {double($x1) / $dbu}] um"
-}
