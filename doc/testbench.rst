@@ -37,8 +37,10 @@ Host groups
 ~~~~~~~~~~~
 
 Each group keeps I, S, E or M per line. The host as a whole issues RdShared and RdOwn reads (RdOwn of a held S line is
-an upgrade), writes fresh data into lines it holds E or M, and silently drops clean lines. A group never asks for what
-it already holds. Conflicts between groups are left to the slice, which must recall the line first. A snoop takes effect
+an upgrade). A read either reuses a line that some group holds or takes a line of the address pool. When a group is
+granted a line, it writes fresh data into a share of its exclusive grants and silently drops a share of the clean ones,
+as the run sets. A group never asks for what it already holds. Conflicts between groups are left to the slice, which
+must recall the line first. A snoop takes effect
 when its beat arrives, and the group answers later without waiting for its own read:
 
 - SnpInv drops the line and returns dirty data from M.
@@ -58,7 +60,8 @@ five when the device records the host as holding nothing. While a BISnp of a lin
 BIConflict is answered with BIConflictAck behind any Cmp already queued for the read. For a read served but without its
 Cmp, the device either queues the Cmp first (the read is ordered before the BISnp) or sends the ack first and holds the
 Cmp until the BIRsp (the read is ordered after). An RwD is written and answered with Cmp after a random delay. The
-device issues BISnps of every opcode to lines it granted and to random lines. Its ready outputs are drawn at random per
+device issues BISnps of every opcode, a share of them to lines that some group holds and the rest to lines of the
+address pool. Its ready outputs are drawn at random per
 cycle, toggled every cycle, or held low for long stretches, as each run asks. A directed phase can also hold every MemRd unserved, so that the
 reads stay in the slice's trackers for as long as the phase needs, and can hold ``m2s_birsp_ready`` low.
 
@@ -96,15 +99,19 @@ Every message is checked as it crosses the pins:
   valid beat carries unknown bits. No input ready and no output valid is seen from five edges after ``rst_n`` falls until
   256 edges after it rises. ``hreq_ready`` and ``s2m_bisnp_ready`` must then rise within 64 more cycles, and
   ``s2m_ndr_ready`` stays high from then on.
-- Tracker depth. With 96 reads held in every bank (``+tracker_depth=N`` for another depth), every bank sends exactly
-  96 MemRds and uses every tracker index below 96 once. A further read of each bank sends no MemRd while the device
+- Tracker depth. With 86 reads held in every bank (``+tracker_depth=N`` for another depth), every bank sends exactly
+  86 MemRds and uses every tracker index below 86 once. A further read of each bank sends no MemRd while the device
   still holds them all.
 - Response merge. Rejected reads compete at ``hrsp_`` with a run of 384 served responses whose Cmps are all in, and each
   must be answered within 40 cycles of being queued at ``hreq_``. The bound is ours, not the specification's. It would
   catch a merge that lets served data starve rejected reads.
-- Registers. Reset values, read-back, ``pslverr`` on unmapped offsets and on core registers during a core reset, the
-  window bit of ``STATUS``, ``ECC_LOG`` and ``ECC_COUNTn``. The idle bit of ``STATUS`` is clear while one bank's
-  BIRsps wait for ``m2s_birsp_ready`` and is set again once they are taken, for each bank in turn.
+- Registers. Reset values, read-back, ``pslverr`` on unmapped and misaligned offsets and on core registers during a
+  core reset, writes to read-only registers that change nothing, the window bit of ``STATUS``, ``ECC_LOG`` and
+  ``ECC_COUNTn``. The idle bit of ``STATUS`` is clear while one bank's BIRsps wait for ``m2s_birsp_ready`` and is set
+  again once they are taken, for each bank in turn.
+- Idle bit during a BISnp miss. A ``STATUS`` read that begins at least four cycles after a BISnp's transfer and ends at
+  most two cycles after its BIRsp must show idle clear. The BISnp is then in its bank or its BIRsp in the top, and the
+  two cycles allow for the registers between the banks and ``STATUS``.
 - End of every run. All requests are answered (drain), the window is disabled, the directory is flushed and ``STATUS``
   shows idle. Every host cache must then be empty and every dirty line written back, because a core reset after this
   sequence is allowed to lose nothing.
@@ -118,7 +125,7 @@ protocol model (Ilex-DIR protocol model) into tests, and their checks carry the 
 R6, M1, M2 and P1).
 
 A run fails with a ``BENCH FAIL`` line that names the check. A watchdog ends a run that passes its cycle limit or sees
-no transfer for 4,000 cycles with work outstanding.
+no transfer, register accesses included, for 4,000 cycles with work outstanding.
 
 Runs
 ----
@@ -134,13 +141,16 @@ Runs
    * - ``+test=bisnp_latency``
      - One BISnp miss of each opcode in each bank on an idle slice. Prints ``FIGURE bisnp_miss_latency_cycles``. Then,
        for each bank in turn, six BISnp misses with ``m2s_birsp_ready`` held low and the idle bit read before and
-       after their BIRsps.
+       after their BIRsps. Last, with ``clk`` at 40 ns, a ``STATUS`` read at each of twelve offsets from a BISnp miss
+       in each bank.
    * - ``+test=conflicts``
      - Cmp before and after BIConflictAck with the DRS later than both, a BISnp during a long ``hrsp_`` stall before
        and after the Cmp and between the Cmp and the DRS, DRS ahead of Cmp under tag reuse, an ack later than the
        response, a BISnp replayed behind a second read, a recall whose completion releases a RdOwn and a BISnpData of
        its line together, an upgrade from S against an early BISnpInv and BISnpCur, a recall from a group holding E, M
-       and S, a RdShared completed with Cmp-E, and a read that meets a retiring entry in each of ten cycles.
+       and S, a RdShared completed with Cmp-E, and a read that meets a retiring entry in each of ten cycles. Last,
+       every tracker entry of every bank holds an upgrade from S that the device holds, and a BISnpInv of each line
+       (eight a bank at a time, so that job slots stay free) must snoop the upgrading group.
    * - ``+test=full_set``
      - A full set with reads in flight to seven and then all eight ways, a replayed read that sends its MemRd in each
        of six cycles around the match of a read of another line of its full set, and an eviction-heavy stream in bank
@@ -151,7 +161,12 @@ Runs
      - Single errors injected in each way of a full set, then a miss and a hit in the set, with the miss latency and
        ``ECC_LOG``. A double error, the all-group snoop of the lost line, and reads into the poisoned set. The double
        error and the reads are repeated in bank 0 with lines whose address bit 32 is clear, and ``ECC_COUNT0`` must
-       then show no corrected error.
+       then show no corrected error. A double error in banks 1 and 3 follows, where the lost line's BISnp must wait
+       while sixteen snoops hold every job slot, and a RdOwn into the set recalls the line from the other 23 groups.
+       Last, a read into bank 0's poisoned set meets sixteen held snoops and must not recall before a slot frees.
+   * - ``+test=apb_regs``
+     - Reset values, unmapped and misaligned offsets, writes to read-only registers, read-back, the window at its
+       boundaries and disabled, BISnps outside the window, an APB reset alone and core registers during a core reset.
    * - ``+test=core_reset``
      - Core reset alone, at its minimum length, after the flush and idle bit with dirty lines in the hosts and then
        BISnps to those lines, and in mid-traffic with the idle bit clear. Requests are held at the ports so they go in
@@ -176,12 +191,35 @@ of 1 ps, and ``+trace_from=N +trace_to=M`` prints every transfer between those c
 Operation count
 ~~~~~~~~~~~~~~~
 
-The workload follows the specification's sustained throughput section. It offers a read on every cycle (half RdOwn) and
-a BISnp on about half of them (equal shares of the three opcodes, a quarter to lines the device granted), with the
-lines drawn from 32 sets of each bank so that misses evict. The window starts 2,000 cycles after the traffic and lasts
-20,000 cycles (``+window=N`` shortens it for debugging). The run prints how often ``hreq_`` and ``s2m_bisnp_`` were
-offered and taken, the snoop jobs and the share of dirty answers, so the mix behind a figure can be seen. Most snoop
-jobs are recalls, because half the reads are RdOwn and many go to lines that other groups hold.
+The workload takes each setting of the workload table in the specification (Ilex-DIR specification, Sustained
+throughput). The host presents a read in every cycle in which it has a free tag, and the device a BISnp in every cycle
+in which none is waiting at its port, with equal shares of the three opcodes. The window starts 2,000 cycles after the
+traffic and lasts 20,000 cycles (``+window=N`` shortens it for debugging). Some settings need a rule for how the bench
+applies them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - How the bench applies it
+   * - RdOwn share, reuse share, BISnps at held lines
+     - The kind of the next request is drawn once and kept until a request of that kind is presented, so the shares
+       hold among the requests offered and not among the draws.
+   * - Reuse of a recently used line
+     - The line is one that some group holds at the time.
+   * - Lines written by their holder
+     - A group writes 20% of the lines it is granted exclusive (only a RdOwn with Cmp-E is) at the grant.
+   * - Lines dropped silently
+     - A group drops 3% of the clean lines it is granted, at the grant.
+   * - Device Cmp and DRS delay
+     - Counted from the MemRd, which the device serves on the edge it arrives. The Cmp of an RwD takes the same delay.
+   * - Address pool
+     - Sets 0, 8, 16 and so on, and 48 tags in bits 39 to 10. The two low address bits spread every set and tag over
+       the four banks.
+
+The run prints the shares that it offered, how often ``hreq_`` and ``s2m_bisnp_`` were valid and taken, the snoop jobs
+and the share of dirty answers, so the mix behind a figure can be seen. The reuse share comes out a little under 45%,
+because no line is held in the first cycles of the traffic.
 
 The bench reads ``OPS0`` to ``OPS3`` at the start and end of the window and divides each bank's difference by the
 ``clk`` cycles between the midpoints of its two register reads. The sum over the banks is the figure.
@@ -205,10 +243,14 @@ Not checked
   MemRd, not by its response.
 - A double and a single error found by one lookup (only two single errors are combined), and a flush while reads are
   still being accepted.
-- Scan shift, which has its own simulation. Because ``scan_en`` is held at 0, a fault that shows only on a clock
-  gate's test enable is not seen.
+- Scan shift, which has its own simulation. Because ``scan_en`` is held at 0, a fault on a clock gate's test enable is
+  seen only where the gate, held open, corrupts state that a run reads back (a tracker entry's update gate, for
+  example).
 - Correction of a stored bit other than bits 0 and 1, because ``INJECT`` flips only those.
-- The idle bit with one bank busy and nothing else outstanding. Every bank state that we can hold from the pins also
-  keeps a queue of the top or a directory entry busy.
+- The idle bit in the first cycles of a BISnp miss. At 40 ns, ``STATUS`` reads idle at two of the twelve offsets, while
+  the BISnp passes from the top's queue to its bank, and the interface notes do not say whether that step counts as a
+  queue. Apart from that sweep, every bank state that we can hold from the pins also keeps a queue of the top or a
+  directory entry busy, so a bank's own busy flag is seen only in the sweep.
+- Which way the LFSR picks as a victim among several eligible ones.
 - Fairness among snoop jobs and between the completions of BISnps and of evictions. The specification gives no bound,
   and a stream long enough to starve one of them is not driven.

@@ -1,6 +1,7 @@
 rtl/common/ilex_pkg.sv
 rtl/bank/bank_counters.sv
 rtl/bank/bank_fifo.sv
+rtl/bank/bank_pick.sv
 rtl/bank/bank_pipe.sv
 rtl/bank/bank_queues.sv
 rtl/bank/dir_ecc_dec.sv

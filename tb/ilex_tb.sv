@@ -629,6 +629,7 @@ module ilex_tb;
       2: foreach (conflict_log[i]) if (conflict_log[i].addr == addr && conflict_log[i].cycle >= since) return conflict_log[i].cycle;
       3: foreach (snoop_log[i])    if (snoop_log[i].addr == addr && snoop_log[i].cycle >= since) return snoop_log[i].cycle;
       4: foreach (memrd_log[i])    if (memrd_log[i].addr == addr && memrd_log[i].cycle >= since) return memrd_log[i].cycle;
+      5: foreach (bisnp_log[i])    if (bisnp_log[i].addr == addr && bisnp_log[i].cycle >= since) return bisnp_log[i].cycle;
       default: ;
     endcase
     return -1;
@@ -639,8 +640,9 @@ module ilex_tb;
   localparam int LOG_CONFLICT = 2;
   localparam int LOG_SNOOP    = 3;
   localparam int LOG_MEMRD    = 4;
+  localparam int LOG_BISNP    = 5;
 
-  string log_names [5] = '{"read response", "BIRsp", "BIConflict", "snoop", "MemRd"};
+  string log_names [6] = '{"read response", "BIRsp", "BIConflict", "snoop", "MemRd", "BISnp"};
 
   task automatic wait_log(int which, logic [LINE_ADDR_W-1:0] addr, longint since, int limit, string what,
                           output longint at);
@@ -673,6 +675,7 @@ module ilex_tb;
     hrsp_log.delete();
     memrd_log.delete();
     rwd_log.delete();
+    bisnp_log.delete();
   endfunction
 
   function automatic void quiet_device();
@@ -719,6 +722,22 @@ module ilex_tb;
       write_register(addr, 32'hFFFF_FFFF, 1);
     end
     check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after writes to unmapped offsets");
+
+    // misaligned offsets
+    read_register(REG_STATUS + 12'h1, data, 1);
+    write_register(REG_CTRL + 12'h2, 32'hFFFF_FFFF, 1);
+    write_register(REG_BASE_LOW + 12'h3, 32'hFFFF_FFFF, 1);
+    check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after a misaligned write");
+    check_register(REG_BASE_LOW, 0, 32'hFFFF_FFFF, "WIN_BASE_LO after a misaligned write");
+
+    // writes to read-only registers change nothing
+    write_register(REG_STATUS, 32'hFFFF_FFFF, 2);
+    write_register(REG_OPS + 12'h4, 32'hFFFF_FFFF, 2);
+    write_register(REG_ECC_COUNT + 12'h8, 32'hFFFF_FFFF, 2);
+    check_register(REG_STATUS, 32'h3, 32'hF, "STATUS after a write to it");
+    check_register(REG_OPS + 12'h4, 0, 32'hFFFF_FFFF, "OPS1 after a write to it");
+    check_register(REG_ECC_COUNT + 12'h8, 0, 32'hFFFF_FFFF, "ECC_COUNT2 after a write to it");
+    check_register(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after writes to read-only registers");
 
     // read back
     write_register(REG_BASE_LOW, 32'hA5A5_5A5A);
@@ -805,7 +824,8 @@ module ilex_tb;
 
   // TEST: UNCONTENDED BISNP MISS
   task automatic test_bisnp_latency();
-    int worst;
+    int  worst;
+    real saved_period;
     startup(16, 6);
     configure(window_base, window_limit, 1);
     worst = 0;
@@ -849,6 +869,34 @@ module ilex_tb;
       end while (!status[0] && polls < 20);
       if (!status[0]) fail("idle", $sformatf("STATUS %h, idle bit not set again after bank %0d's BIRsps", status, bank));
     end
+
+    // The core clock runs at 40 ns here, so that a register read takes about four core cycles and can be placed at
+    // each offset from a BISnp miss. The idle bit may lag the slice by two cycles at either end.
+    saved_period = period_ns;
+    @(posedge clk);
+    period_ns = 40.0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [31:0]            status;
+        logic [LINE_ADDR_W-1:0] addr;
+        longint                 start;
+        longint                 sent_at;
+        longint                 birsp_at;
+        addr  = line_at(bank, 100 + offset, 70);
+        start = cycle;
+        send_bisnp(BISNP_CUR, addr, BIRSP_I);
+        wait_cycles(offset);
+        read_status(status);
+        wait_log(LOG_BIRSP, addr, start, 100, "idle", birsp_at);
+        sent_at = find_log(LOG_BISNP, addr, start);
+        if (status[0] && u_apb.start_cycle >= sent_at + 4 && u_apb.end_cycle <= birsp_at + 2) begin
+          fail("idle", $sformatf("STATUS read in cycles %0d to %0d shows idle, BISnp of bank %0d in the slice from %0d to %0d",
+                                 u_apb.start_cycle, u_apb.end_cycle, bank, sent_at, birsp_at));
+        end
+        wait_cycles(5);
+      end
+    end
+    period_ns = saved_period;
   endtask
 
   // OPERATION COUNTERS
@@ -887,23 +935,28 @@ module ilex_tb;
     base_jobs   = count_jobs;
 
     // mix of the specification's sustained throughput section
-    serve_delay_max   = 2;
+    read_percent      = 100;
+    bisnp_percent     = 100;
+    own_percent       = 30;
+    reuse_percent     = 45;
+    write_percent     = 20;
+    drop_percent      = 3;
+    bisnp_hit_percent = 35;
+    cmp_e_percent     = 20;
+    ack_first_percent = 30;
+    pool_sets         = 32;
+    pool_tags         = 48;
+    ready_percent     = '{97, 97, 97, 97, 97};
+
+    // A MemRd is served on the edge it arrives, so the Cmp and DRS delays below are counted from the MemRd.
+    serve_delay_max   = 0;
     cmp_delay_min     = 2;
     cmp_delay_max     = 14;
     drs_delay_min     = 2;
     drs_delay_max     = 14;
+    rwd_cmp_delay_min = 2;
+    rwd_cmp_delay_max = 14;
     ack_delay_max     = 4;
-    ack_first_percent = 30;
-    read_percent      = 100;
-    own_percent       = 50;
-    reuse_percent     = 30;
-    write_percent     = 100;
-    drop_percent      = 2;
-    pool_sets         = 32;
-    pool_tags         = 64;
-    bisnp_percent     = 50;
-    bisnp_hit_percent = 25;
-    ready_percent     = '{97, 97, 97, 97, 97};
     auto_reads        = 1;
     auto_bisnps       = 1;
 
@@ -920,6 +973,12 @@ module ilex_tb;
              real'(bisnp_offered) / real'(load_cycles), real'(bisnp_taken) / real'(load_cycles), load_cycles);
     $display("bench: %0d snoop jobs, %0d of %0d snoop answers dirty, %0d BIConflicts", count_jobs - base_jobs,
              count_dirty, count_answers, count_conflicts);
+    $display("bench: offered %0d reads (%0.1f%% RdOwn, %0.1f%% reuse) and %0d BISnps (%0.1f%% at held lines)", mix_reads,
+             100.0 * real'(mix_own) / real'(mix_reads), 100.0 * real'(mix_reuse) / real'(mix_reads), mix_bisnps,
+             100.0 * real'(mix_aimed) / real'(mix_bisnps));
+    $display("bench: %0d grants, %0.1f%% of the %0d exclusive ones written, %0.1f%% of the clean ones dropped", mix_grants,
+             100.0 * real'(mix_written) / real'(mix_exclusive), mix_exclusive,
+             100.0 * real'(mix_dropped) / real'(mix_grants - mix_written));
     rate = 0.0;
     for (int bank = 0; bank < BANKS; bank++) begin
       rate += real'(32'(ops_end[bank] - ops_start[bank])) / (when_end[bank] - when_start[bank]);
@@ -946,6 +1005,7 @@ module ilex_tb;
 
   // TEST: CONFLICTS (O1, O2, R1 to R3, R6, M1, M2)
   task automatic test_conflicts();
+    int                     depth;
     logic [LINE_ADDR_W-1:0] addr;
     longint                 start;
     longint                 at;
@@ -1227,6 +1287,43 @@ module ilex_tb;
       drain("R6", 3000);
     end
     stall_expected = 0;
+    // R3 in every tracker entry: each entry holds an upgrade from S, and an early BISnpInv must snoop its group
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 86;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line((i + bank) % GROUPS, HREQ_RDSHARED, line_at(bank, i, 100 + bank));
+    end
+    drain("R3 every entry");
+    clear_logs();
+    device_hold    = 1;
+    stall_expected = 1;
+    start          = cycle;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line((i + bank) % GROUPS, HREQ_RDOWN, line_at(bank, i, 100 + bank));
+    end
+    wait_cycles(50);
+    while (memrd_log.size() < BANKS * depth && cycle - start < 4000) @(posedge clk);
+
+    // Eight BISnps a bank at a time, so that every released BISnp finds a free job slot.
+    for (int first = 0; first < depth; first += 8) begin
+      for (int i = first; i < first + 8 && i < depth; i++) begin
+        for (int bank = 0; bank < BANKS; bank++) send_bisnp(BISNP_INV, line_at(bank, i, 100 + bank), BIRSP_I);
+      end
+      while ((bisnps_busy > 0 || bisnp_requests.size() > 0) && cycle - start < 20000) @(posedge clk);
+    end
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr     = line_at(bank, i, 100 + bank);
+        birsp_at = find_log(LOG_BIRSP, addr, start);
+        if (birsp_at < 0 || !snoop_targets(addr, start, birsp_at)[(i + bank) % GROUPS]) begin
+          fail("R3 every entry", $sformatf("BISnpInv of %h ordered before the upgrade of group %0d did not snoop the group",
+                                           addr, (i + bank) % GROUPS));
+        end
+      end
+    end
+    device_hold    = 0;
+    stall_expected = 0;
+    drain("R3 every entry", 6000);
+
     flush_and_idle("conflicts");
   endtask
 
@@ -1319,6 +1416,7 @@ module ilex_tb;
 
   // TEST: FULL SETS AND EVICTIONS (O3, O4)
   task automatic test_full_set();
+    int                     depth;
     logic [LINE_ADDR_W-1:0] ways [10];
     longint                 start;
     longint                 at;
@@ -1395,6 +1493,29 @@ module ilex_tb;
     stall_expected = 0;
 
     fill_trackers();
+
+    // Every tracker entry waits for a way: eight reads a bank hold the ways of one set, the rest wait on that set.
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 86;
+    clear_logs();
+    device_hold    = 1;
+    stall_expected = 1;
+    for (int i = 0; i < 8; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line(i, HREQ_RDSHARED, line_at(bank, 200, 20 + i));
+    end
+    start = cycle;
+    while (memrd_log.size() < 8 * BANKS && cycle - start < 2000) @(posedge clk);
+    for (int i = 8; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line(i % GROUPS, HREQ_RDSHARED, line_at(bank, 200, 20 + i));
+    end
+    while (read_requests.size() > 0 && cycle - start < 4000) @(posedge clk);
+    wait_cycles(200);
+    if (memrd_log.size() != 8 * BANKS) begin
+      fail("O3 every entry", $sformatf("%0d MemRds with every way of the set in flight in each bank, expected %0d",
+                                       memrd_log.size(), 8 * BANKS));
+    end
+    device_hold    = 0;
+    stall_expected = 0;
+    drain("O3 every entry", 20000);
 
     // O4: evictions in bank 0 while the other banks' reads keep flowing
     for (int i = 0; i < 48; i++) read_line(10 + i % 8, HREQ_RDSHARED, line_at(1 + i % 3, 100 + i, 1));
@@ -1562,6 +1683,82 @@ module ilex_tb;
     read_register(REG_ECC_COUNT, data);
     if (data[15:0] != 0 || data[31:16] == 0) begin
       fail("L1 bank 0", $sformatf("ECC_COUNT0 reads %h after one double error and reads into the poisoned set", data));
+    end
+
+    // a poisoned set in banks 1 and 3
+    for (int other = 1; other < BANKS; other += 2) begin
+      int lost;
+      for (int i = 0; i < 9; i++) ways[i] = line_at(other, 33, 4 + i);
+      for (int i = 0; i < 8; i++) read_line(i, HREQ_RDSHARED, ways[i]);
+      drain("L1 banks 1 and 3");
+      write_register(REG_INJECT, 32'(other) | (32'(6) << 2) | (32'(33) << 5) | (32'h1 << 13));
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+
+      // The BISnp of the lost line must wait for a job slot, since sixteen snoops of other sets hold them all.
+      for (int i = 0; i < 16; i++) read_line(20, HREQ_RDSHARED, line_at(other, 140 + i, 5));
+      drain("L1 banks 1 and 3");
+      snp_req_hold   = 1;
+      stall_expected = 1;
+      start          = cycle;
+      for (int i = 0; i < 16; i++) send_bisnp(BISNP_INV, line_at(other, 140 + i, 5), BIRSP_I);
+      wait_cycles(100);
+      for (int i = 0; i < 8; i++) send_bisnp(BISNP_CUR, ways[i]);
+      wait_cycles(100);
+      snp_req_hold   = 0;
+      stall_expected = 0;
+      drain("L1 banks 1 and 3");
+      lost = 0;
+      for (int i = 0; i < 8; i++) begin
+        at = find_log(LOG_BIRSP, ways[i], start);
+        if (at >= 0 && snoop_targets(ways[i], start, at) == {GROUPS{1'b1}}) lost++;
+      end
+      if (lost != 1) begin
+        fail("L1 banks 1 and 3", $sformatf("%0d lines of bank %0d snooped all groups after one way was poisoned, expected 1",
+                                           lost, other));
+      end
+      start = cycle;
+      read_line(12, HREQ_RDOWN, ways[8]);
+      wait_log(LOG_MEMRD, ways[8], start, 500, "L1 banks 1 and 3", at);
+      if (snoop_targets(ways[8], start, at) != ~(GROUPS'(1) << 12)) begin
+        fail("L1 banks 1 and 3", $sformatf("new line of the poisoned set in bank %0d recalled from %h before its MemRd, expected every group but 12",
+                                           other, snoop_targets(ways[8], start, at)));
+      end
+      drain("L1 banks 1 and 3");
+      for (int i = 0; i < 9; i++) send_bisnp(BISNP_INV, ways[i], BIRSP_I);
+      drain("L1 banks 1 and 3");
+    end
+
+    // a read into the poisoned set waits while every job slot of bank 0 is held by a BISnp snoop
+    for (int i = 0; i < 16; i++) read_line(20, HREQ_RDSHARED, line_at(0, 140 + i, 3));
+    drain("L1 no job slot");
+    snp_req_hold   = 1;
+    stall_expected = 1;
+    start          = cycle;
+    for (int i = 0; i < 16; i++) send_bisnp(BISNP_INV, line_at(0, 140 + i, 3), BIRSP_I);
+    wait_cycles(100);
+    read_line(21, HREQ_RDSHARED, line_at(0, 91, 40));
+    wait_cycles(100);
+    snp_req_hold   = 0;
+    stall_expected = 0;
+    drain("L1 no job slot");
+    begin
+      longint first_birsp;
+      longint recall_at;
+      first_birsp = -1;
+      for (int i = 0; i < 16; i++) begin
+        at = find_log(LOG_BIRSP, line_at(0, 140 + i, 3), start);
+        if (at >= 0 && (first_birsp < 0 || at < first_birsp)) first_birsp = at;
+      end
+      recall_at = find_log(LOG_SNOOP, line_at(0, 91, 40), start);
+      if (recall_at < 0 || first_birsp < 0 || recall_at < first_birsp) begin
+        fail("L1 no job slot", $sformatf("recall of the poisoned set's new line at %0d, first job slot free at %0d",
+                                         recall_at, first_birsp));
+      end else if (snoop_targets(line_at(0, 91, 40), start, recall_at) != ~(GROUPS'(1) << 21)) begin
+        fail("L1 no job slot", $sformatf("recall of a new line in the poisoned set snooped %h, expected every group but 21",
+                                         snoop_targets(line_at(0, 91, 40), start, recall_at)));
+      end
     end
     flush_and_idle("ECC");
   endtask

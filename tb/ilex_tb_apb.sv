@@ -81,8 +81,9 @@ module ilex_tb_apb
         break;
       end
     end
-    end_cycle    = cycle;
-    next_psel    = 0;
+    end_cycle     = cycle;
+    last_progress = cycle;
+    next_psel     = 0;
     next_penable = 0;
   endtask
 

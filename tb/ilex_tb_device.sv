@@ -103,8 +103,6 @@ module ilex_tb_device
     end else if (!granted.exists(addr) || granted[addr] == 0) begin
       granted[addr] = 1;
     end
-    granted_lines.push_back(addr);
-    if (granted_lines.size() > 4096) void'(granted_lines.pop_front());
   endfunction
 
   // A RdShared may be completed with Cmp-E while the device records the host as holding nothing,
@@ -281,7 +279,7 @@ module ilex_tb_device
     rwd_jobs[job].busy  = 1;
     rwd_jobs[job].addr  = addr;
     lines[addr].rwd_open++;
-    rwd_timers.push_back('{cycle + 1 + pick(rwd_cmp_delay_max + 1), job});
+    rwd_timers.push_back('{cycle + pick_between(rwd_cmp_delay_min, rwd_cmp_delay_max), job});
   endfunction
 
   // M2S BIRSP
@@ -392,18 +390,33 @@ module ilex_tb_device
     next_bisnp_valid = 1;
   endfunction
 
+  // Whether the next BISnp aims at a held line is drawn once and kept until a BISnp of that kind is presented, so
+  // that the share holds among the BISnps offered.
+  bit bisnp_drawn = 0;
+  bit bisnp_aimed = 0;
+
   function automatic void generate_bisnp();
-    bisnp_request_t request;
-    request = '{default: 0};
-    if (granted_lines.size() > 0 && chance(bisnp_hit_percent)) begin
-      request.addr = granted_lines[pick(granted_lines.size())];
-    end else begin
-      request.addr = pool_line();
+    if (!bisnp_drawn) begin
+      bisnp_aimed = chance(bisnp_hit_percent);
+      bisnp_drawn = 1;
     end
-    if (bisnp_order.exists(request.addr)) return;
-    request.opcode = 2'(pick(3));
-    request.expected = -1;
-    present_bisnp(request);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      bisnp_request_t         request;
+      logic [LINE_ADDR_W-1:0] addr;
+      bit                     aimed;
+      aimed = bisnp_aimed && pick_held(addr);
+      if (!aimed) addr = pool_line();
+      if (bisnp_order.exists(addr)) continue;
+      request          = '{default: 0};
+      request.addr     = addr;
+      request.opcode   = 2'(pick(3));
+      request.expected = -1;
+      present_bisnp(request);
+      bisnp_drawn = 0;
+      mix_bisnps++;
+      if (aimed) mix_aimed++;
+      return;
+    end
   endfunction
 
   // TIMERS
@@ -463,6 +476,7 @@ module ilex_tb_device
     tag  = next_bisnp.tag;
     addr = next_bisnp.addr;
     bisnps[tag].sent_cycle = cycle;
+    bisnp_log.push_back('{cycle, tag, addr, next_bisnp.opcode});
     bisnp_order[addr].push_back(tag);
     lines[addr].bisnps_open++;
     lines[addr].bisnp_serial++;

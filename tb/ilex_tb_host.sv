@@ -111,30 +111,41 @@ module ilex_tb_host
 
   // A generated read never asks for what its group already holds, and at most one read of a
   // line is open per group. Conflicts with other groups are the slice's to resolve by recall.
+  // Whether the next read reuses a held line, and its opcode, are drawn once and kept until a
+  // read of that kind is presented, so that both shares hold among the reads offered.
+  bit read_drawn  = 0;
+  bit read_reuse  = 0;
+  bit read_opcode = 0;
+
   function automatic bit generate_read();
+    if (!read_drawn) begin
+      read_reuse  = chance(reuse_percent);
+      read_opcode = chance(own_percent) ? HREQ_RDOWN : HREQ_RDSHARED;
+      read_drawn  = 1;
+    end
     for (int attempt = 0; attempt < 4; attempt++) begin
       int                     group;
-      bit                     opcode;
       logic [LINE_ADDR_W-1:0] addr;
       int                     tag;
+      bit                     reused;
       group  = pick(GROUPS);
-      opcode = chance(own_percent) ? HREQ_RDOWN : HREQ_RDSHARED;
-      if (held_lines.size() > 0 && chance(reuse_percent)) begin
-        addr = held_lines[pick(held_lines.size())];
-      end else begin
-        addr = pool_line();
-      end
+      reused = read_reuse && pick_held(addr);
+      if (!reused) addr = pool_line();
       if (chance(bad_group_percent)) begin
         group = GROUPS + pick(8);
       end else if (lines.exists(addr)) begin
         if (lines[addr].owner == group + 1) continue;
         if (lines[addr].reading[group]) continue;
         if (lines[addr].reads_open >= 3) continue;
-        if (lines[addr].shared[group] && opcode == HREQ_RDSHARED) continue;
+        if (lines[addr].shared[group] && read_opcode == HREQ_RDSHARED) continue;
       end
       tag = free_tag();
       if (tag < 0) return 0;
-      present(group, opcode, addr, tag);
+      present(group, read_opcode, addr, tag);
+      read_drawn = 0;
+      mix_reads++;
+      if (read_opcode == HREQ_RDOWN) mix_own++;
+      if (reused) mix_reuse++;
       return 1;
     end
     return 0;
@@ -251,7 +262,21 @@ module ilex_tb_host
     end else if (lines[addr].owner != group + 1) begin
       lines[addr].shared |= GROUPS'(1) << group;
     end
-    held_lines.push_back(addr);
+    note_held(addr);
+
+    // use by the group
+    mix_grants++;
+    if (status == HRSP_EXCLUSIVE) mix_exclusive++;
+    if (status == HRSP_EXCLUSIVE && chance(write_percent)) begin
+      lines[addr].truth     = fresh_line(addr, group);
+      lines[addr].truth_set = 1;
+      lines[addr].dirty     = 1;
+      mix_written++;
+    end else if (chance(drop_percent)) begin
+      if (lines[addr].owner == group + 1 && !lines[addr].dirty) lines[addr].owner = 0;
+      lines[addr].shared &= ~(GROUPS'(1) << group);
+      mix_dropped++;
+    end
   endfunction
 
   // SNOOP ARRIVAL
@@ -377,41 +402,6 @@ module ilex_tb_host
     end
   endfunction
 
-  // LOCAL WRITES AND CLEAN DROPS
-  function automatic void local_activity();
-    if (held_lines.size() == 0) return;
-    if (chance(write_percent)) begin
-      int                     index;
-      logic [LINE_ADDR_W-1:0] addr;
-      index = pick(held_lines.size());
-      addr  = held_lines[index];
-      if (lines[addr].owner != 0) begin
-        lines[addr].truth     = fresh_line(addr, lines[addr].owner - 1);
-        lines[addr].truth_set = 1;
-        lines[addr].dirty     = 1;
-      end else if (!line_held(addr)) begin
-        held_lines[index] = held_lines[held_lines.size() - 1];
-        void'(held_lines.pop_back());
-      end
-    end
-    if (chance(drop_percent)) begin
-      int                     index;
-      logic [LINE_ADDR_W-1:0] addr;
-      index = pick(held_lines.size());
-      addr  = held_lines[index];
-      if (lines[addr].owner != 0 && !lines[addr].dirty) begin
-        lines[addr].owner = 0;
-      end else if (lines[addr].shared != 0) begin
-        for (int group = 0; group < GROUPS; group++) begin
-          if (lines[addr].shared[group]) begin
-            lines[addr].shared &= ~(GROUPS'(1) << group);
-            break;
-          end
-        end
-      end
-    end
-  endfunction
-
   // EDGE
   always @(posedge clk) begin
     if (seen_resets != core_resets) begin
@@ -444,7 +434,6 @@ module ilex_tb_host
         response_taken();
         next_snp_rsp_valid = 0;
       end
-      local_activity();
     end
 
     if (!next_hreq_valid) begin

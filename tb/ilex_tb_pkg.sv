@@ -155,9 +155,9 @@ package ilex_tb_pkg;
   bit [DATA_W-1:0]            dirty_pending [bit [LINE_ADDR_W-1:0]][$];
   int                         line_reads [bit [LINE_ADDR_W-1:0]][$];
   int                         bisnp_order [bit [LINE_ADDR_W-1:0]][$];
-  bit [LINE_ADDR_W-1:0]       held_lines [$];
+  bit [LINE_ADDR_W-1:0]       held_lines [$];                    // lines granted to a group, each once
+  bit                         held_listed [bit [LINE_ADDR_W-1:0]];
   bit [1:0]                   granted [bit [LINE_ADDR_W-1:0]];   // device's record: 0 I, 1 S, 2 E
-  bit [LINE_ADDR_W-1:0]       granted_lines [$];
 
   function automatic logic [DATA_W-1:0] memory_of(logic [LINE_ADDR_W-1:0] addr);
     if (memory.exists(addr)) return memory[addr];
@@ -187,6 +187,28 @@ package ilex_tb_pkg;
   function automatic bit line_held(logic [LINE_ADDR_W-1:0] addr);
     if (!lines.exists(addr)) return 0;
     return lines[addr].shared != 0 || lines[addr].owner != 0;
+  endfunction
+
+  // HELD LINES
+  function automatic void note_held(logic [LINE_ADDR_W-1:0] addr);
+    if (held_listed.exists(addr)) return;
+    held_listed[addr] = 1;
+    held_lines.push_back(addr);
+  endfunction
+
+  // A line that some group holds now. Lines that no group holds any more leave the list as they are drawn.
+  function automatic bit pick_held(output logic [LINE_ADDR_W-1:0] addr);
+    addr = 0;
+    while (held_lines.size() > 0) begin
+      int index;
+      index = pick(held_lines.size());
+      addr  = held_lines[index];
+      if (line_held(addr)) return 1;
+      held_listed.delete(addr);
+      held_lines[index] = held_lines[held_lines.size() - 1];
+      void'(held_lines.pop_back());
+    end
+    return 0;
   endfunction
 
   // DEVICE READS
@@ -307,6 +329,7 @@ package ilex_tb_pkg;
   message_log_t hrsp_log [$];
   message_log_t memrd_log [$];
   message_log_t rwd_log [$];
+  message_log_t bisnp_log [$];
 
   // COUNTS
   longint count_reads     = 0;     // reads answered with data
@@ -320,6 +343,17 @@ package ilex_tb_pkg;
   longint count_dirty     = 0;
   longint count_birsp     = 0;
   longint last_progress   = 0;
+
+  // Generated traffic, so that the mix behind a figure can be seen.
+  longint mix_reads       = 0;
+  longint mix_own         = 0;
+  longint mix_reuse       = 0;
+  longint mix_bisnps      = 0;
+  longint mix_aimed       = 0;
+  longint mix_grants      = 0;
+  longint mix_exclusive   = 0;
+  longint mix_written     = 0;
+  longint mix_dropped     = 0;
   int     last_bisnp_latency = -1;
 
   // KNOBS
@@ -345,7 +379,8 @@ package ilex_tb_pkg;
   int drs_delay_min     = 1;
   int drs_delay_max     = 12;
   int ack_delay_max     = 6;
-  int rwd_cmp_delay_max = 8;
+  int rwd_cmp_delay_min = 1;
+  int rwd_cmp_delay_max = 9;
   int ack_first_percent = 30;
   int cmp_e_percent     = 20;       // RdShared completed with Cmp-E
   int line_serve_delay [bit [LINE_ADDR_W-1:0]];
@@ -358,15 +393,15 @@ package ilex_tb_pkg;
   int read_percent      = 90;
   int own_percent       = 30;
   int reuse_percent     = 40;
-  int write_percent     = 10;
-  int drop_percent      = 5;
+  int write_percent     = 0;        // exclusive grants that the group then writes
+  int drop_percent      = 0;        // clean grants that the group then drops silently
   int bad_group_percent = 0;
   int snoop_delay_max   = 6;
   int reads_limit       = 600;
 
   bit auto_bisnps       = 0;
   int bisnp_percent     = 30;
-  int bisnp_hit_percent = 50;
+  int bisnp_hit_percent = 50;       // BISnps aimed at lines that a group holds
   int bisnps_limit      = 2000;
 
   // Generated addresses: lines base + (tag << 10 | set << 2 | low), with few sets to force evictions.
@@ -437,8 +472,8 @@ package ilex_tb_pkg;
     line_reads.delete();
     bisnp_order.delete();
     held_lines.delete();
+    held_listed.delete();
     granted.delete();
-    granted_lines.delete();
     reads_busy  = 0;
     bisnps_busy = 0;
     lines.delete();
