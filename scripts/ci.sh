@@ -88,10 +88,10 @@ step four_state make xcheck
 
 # SLACK AND ROUTING
 # Functional setup and hold on the extracted parasitics of each routed level, and the router's violations.
-step slack python3 scripts/slack_gate.py --hold \
+step slack_partitions python3 scripts/slack_gate.py --hold \
   ilex_bank=build/ilex_bank/final_report.log \
-  ilex_snoop=build/ilex_snoop/final_report.log \
-  ilex_dir=build/ilex_dir/final_report.log
+  ilex_snoop=build/ilex_snoop/final_report.log
+step slack_top python3 scripts/slack_gate.py --hold ilex_dir=build/ilex_dir/final_report.log
 step routing python3 scripts/route_gate.py \
   ilex_bank=build/ilex_bank/orfs/reports/asap7/ilex_bank/base/5_route_drc.rpt \
   ilex_snoop=build/ilex_snoop/orfs/reports/asap7/ilex_snoop/base/5_route_drc.rpt \
