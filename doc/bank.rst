@@ -140,6 +140,12 @@ Parked BISnps
 A released BISnp leaves its entry at its own arbitration, whatever it does next, and the entry can then retire. A second
 BISnp of the line that finds a BISnp held in an entry goes to the wait table.
 
+A BISnp released with ``keep`` that then waits in the wait table stores its entry index, ``keep``, ``prior`` and group
+in its table entry, and its replay from the table uses them as a tracker replay would. Without them it would park on its
+own read again and send a second BIConflict. Its entry cannot retire meanwhile, because the device holds the read's Cmp
+until the BISnp is answered. A BISnp released without ``keep`` ignores no entry once it has waited, because its entry
+may retire and be reused by a later read of the line, which it must then meet.
+
 Waits and wake-ups
 ------------------
 

@@ -228,7 +228,8 @@ BISnp against a read in flight
     leaves the requesting group out of the targets unless the saved earlier presence bit was set, in which case the
     group is snooped too. In both cases the group keeps its new presence bit and the state that its read set (A for a
     RdOwn, even after BISnpData), and the replayed BISnp ignores the entry it was ordered before. If no target is
-    left, the BISnp is answered BIRspI at once, whatever its opcode, and the entry stays as the read set it.
+    left, the BISnp is answered BIRspI at once, whatever its opcode, and the entry stays as the read set it. These
+    rules still hold when the replayed BISnp has to wait in the BISnp wait table, so it sends no second BIConflict.
 
 - Cmp already arrived. No BIConflict is sent. The BISnp waits for the ``hrsp_`` handshake and replays with the group
   included.

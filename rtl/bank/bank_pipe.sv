@@ -39,6 +39,7 @@ module bank_pipe
   input  logic [BISNP_TAG_W-1:0] rq_tag,
   input  logic                   rq_keep,
   input  logic                   rq_prior,
+  input  logic [INDEX_W-1:0]     rq_origin,
   output logic                   rq_pop,
 
   // wait table
@@ -52,6 +53,10 @@ module bank_pipe
   output logic [1:0]             wt_insert_opcode,
   output logic [BISNP_TAG_W-1:0] wt_insert_tag,
   output logic                   wt_insert_slot,
+  output logic                   wt_insert_keep,
+  output logic                   wt_insert_prior,
+  output logic [GROUP_W-1:0]     wt_insert_group,
+  output logic [INDEX_W-1:0]     wt_insert_origin,
   output logic                   wt_rearm,
   output logic [2:0]             wt_rearm_index,
   output logic                   wt_rearm_slot,
@@ -389,11 +394,11 @@ module bank_pipe
 
   always_comb begin
     bisnp_self_valid = 1'b0;
-    bisnp_self_index = rq_index;
+    bisnp_self_index = rq_origin;
     if (rq_valid & rq_bisnp) begin
       port_b           = PORT_REPLAY;
       bisnp_addr       = rq_addr;
-      bisnp_self_valid = ~rq_from_table;
+      bisnp_self_valid = ~rq_from_table | rq_keep;
     end else if (bq_head_valid) begin
       port_b     = PORT_QUEUE;
       bisnp_addr = bq_head_addr;
@@ -926,6 +931,10 @@ module bank_pipe
     wt_insert_opcode  = op_opcode;
     wt_insert_tag     = op_bisnp_tag;
     wt_insert_slot    = bisnp_wait_slot;
+    wt_insert_keep    = op_keep;
+    wt_insert_prior   = op_prior;
+    wt_insert_group   = op_group;
+    wt_insert_origin  = op_index;
     wt_rearm          = 1'b0;
     wt_rearm_index    = op_index[2:0];
     wt_rearm_slot     = bisnp_wait_slot;
@@ -944,6 +953,10 @@ module bank_pipe
       wt_insert_opcode = park_opcode;
       wt_insert_tag    = park_tag;
       wt_insert_slot   = 1'b0;
+      wt_insert_keep   = rq_keep & (b_source == SOURCE_TRACKER);
+      wt_insert_prior  = rq_prior;
+      wt_insert_group  = rq_group;
+      wt_insert_origin = rq_index;
       wt_rearm         = (b_source == SOURCE_TABLE);
       wt_rearm_index   = rq_index[2:0];
       wt_rearm_slot    = 1'b0;

@@ -38,6 +38,10 @@ module bank_queues
   input  logic [1:0]             wt_insert_opcode,
   input  logic [BISNP_TAG_W-1:0] wt_insert_tag,
   input  logic                   wt_insert_slot,     // waits for any free job slot
+  input  logic                   wt_insert_keep,     // released by an early conflict
+  input  logic                   wt_insert_prior,
+  input  logic [GROUP_W-1:0]     wt_insert_group,
+  input  logic [INDEX_W-1:0]     wt_insert_origin,   // entry it was released from
   input  logic                   wt_rearm,
   input  logic [2:0]             wt_rearm_index,
   input  logic                   wt_rearm_slot,
@@ -79,7 +83,8 @@ module bank_queues
   output logic [1:0]             rq_opcode,
   output logic [BISNP_TAG_W-1:0] rq_tag,
   output logic                   rq_keep,
-  output logic                   rq_prior
+  output logic                   rq_prior,
+  output logic [INDEX_W-1:0]     rq_origin
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -147,6 +152,10 @@ module bank_queues
   logic [LINE_ADDR_W-1:0]  table_addr   [TABLE_DEPTH];
   logic [1:0]              table_opcode [TABLE_DEPTH];
   logic [BISNP_TAG_W-1:0]  table_tag    [TABLE_DEPTH];
+  logic                    table_keep   [TABLE_DEPTH];
+  logic                    table_prior  [TABLE_DEPTH];
+  logic [GROUP_W-1:0]      table_group  [TABLE_DEPTH];
+  logic [INDEX_W-1:0]      table_origin [TABLE_DEPTH];
   logic [TABLE_DEPTH-1:0]  probe_q;
   logic                    fresh_insert;
   logic [SET_W-1:0]        fresh_set;
@@ -210,6 +219,10 @@ module bank_queues
     logic [LINE_ADDR_W-1:0] addr_q;
     logic [1:0]             opcode_q;
     logic [BISNP_TAG_W-1:0] tag_q;
+    logic                   keep_q;
+    logic                   prior_q;
+    logic [GROUP_W-1:0]     group_q;
+    logic [INDEX_W-1:0]     origin_q;
 
     assign insert_hit = wt_insert & (insert_index == 3'(i));
     assign rearm_hit  = wt_rearm & (wt_rearm_index == 3'(i));
@@ -263,15 +276,24 @@ module bank_queues
       .gclk    (insert_gclk)
     );
 
+    // An early-conflict BISnp keeps its release here, or its replay would park on its own read again.
     always_ff @(posedge insert_gclk) begin
       addr_q   <= wt_insert_addr;
       opcode_q <= wt_insert_opcode;
       tag_q    <= wt_insert_tag;
+      keep_q   <= wt_insert_keep;
+      prior_q  <= wt_insert_prior;
+      group_q  <= wt_insert_group;
+      origin_q <= wt_insert_origin;
     end
 
     assign table_addr[i]   = addr_q;
     assign table_opcode[i] = opcode_q;
     assign table_tag[i]    = tag_q;
+    assign table_keep[i]   = keep_q;
+    assign table_prior[i]  = prior_q;
+    assign table_group[i]  = group_q;
+    assign table_origin[i] = origin_q;
 
     // EARLIER BISNP OF THE SET
     always_ff @(posedge clk) begin
@@ -342,17 +364,19 @@ module bank_queues
       rq_tag        <= fetch_tag;
       rq_keep       <= fetch_keep;
       rq_prior      <= fetch_prior;
+      rq_origin     <= fetch_index;
     end else begin
       rq_bisnp      <= 1'b1;
       rq_from_table <= 1'b1;
       rq_index      <= INDEX_W'(load_index);
       rq_addr       <= table_addr[load_index];
-      rq_group      <= '0;
+      rq_group      <= table_group[load_index];
       rq_rdown      <= 1'b0;
       rq_opcode     <= table_opcode[load_index];
       rq_tag        <= table_tag[load_index];
-      rq_keep       <= 1'b0;
-      rq_prior      <= 1'b0;
+      rq_keep       <= table_keep[load_index];
+      rq_prior      <= table_prior[load_index];
+      rq_origin     <= table_origin[load_index];
     end
   end
 

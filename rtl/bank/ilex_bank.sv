@@ -142,6 +142,10 @@ module ilex_bank
   logic [1:0]             wt_insert_opcode;
   logic [BISNP_TAG_W-1:0] wt_insert_tag;
   logic                   wt_insert_slot;
+  logic                   wt_insert_keep;
+  logic                   wt_insert_prior;
+  logic [GROUP_W-1:0]     wt_insert_group;
+  logic [INDEX_W-1:0]     wt_insert_origin;
   logic                   wt_rearm;
   logic [2:0]             wt_rearm_index;
   logic                   wt_rearm_slot;
@@ -182,6 +186,7 @@ module ilex_bank
   logic [BISNP_TAG_W-1:0] rq_tag;
   logic                   rq_keep;
   logic                   rq_prior;
+  logic [INDEX_W-1:0]     rq_origin;
 
   bank_queues u_queues (
     .clk               (clk),
@@ -214,6 +219,10 @@ module ilex_bank
     .wt_insert_opcode  (wt_insert_opcode),
     .wt_insert_tag     (wt_insert_tag),
     .wt_insert_slot    (wt_insert_slot),
+    .wt_insert_keep    (wt_insert_keep),
+    .wt_insert_prior   (wt_insert_prior),
+    .wt_insert_group   (wt_insert_group),
+    .wt_insert_origin  (wt_insert_origin),
     .wt_rearm          (wt_rearm),
     .wt_rearm_index    (wt_rearm_index),
     .wt_rearm_slot     (wt_rearm_slot),
@@ -253,7 +262,8 @@ module ilex_bank
     .rq_opcode         (rq_opcode),
     .rq_tag            (rq_tag),
     .rq_keep           (rq_keep),
-    .rq_prior          (rq_prior)
+    .rq_prior          (rq_prior),
+    .rq_origin         (rq_origin)
   );
 
   // TRACKER
@@ -580,6 +590,7 @@ module ilex_bank
     .rq_tag                 (rq_tag),
     .rq_keep                (rq_keep),
     .rq_prior               (rq_prior),
+    .rq_origin              (rq_origin),
     .rq_pop                 (rq_pop),
     .wt_probe_hit           (wt_probe_hit),
     .wt_space               (wt_space),
@@ -591,6 +602,10 @@ module ilex_bank
     .wt_insert_opcode       (wt_insert_opcode),
     .wt_insert_tag          (wt_insert_tag),
     .wt_insert_slot         (wt_insert_slot),
+    .wt_insert_keep         (wt_insert_keep),
+    .wt_insert_prior        (wt_insert_prior),
+    .wt_insert_group        (wt_insert_group),
+    .wt_insert_origin       (wt_insert_origin),
     .wt_rearm               (wt_rearm),
     .wt_rearm_index         (wt_rearm_index),
     .wt_rearm_slot          (wt_rearm_slot),
