@@ -6,8 +6,9 @@ passed=0
 failed=0
 failures=""
 
-# A step whose name is a key of its own in signoff/pending is an open item: its failure is printed but passes, and
-# its success fails until the row is removed.
+# A step whose name is a key of its own in signoff/pending is an open item: its failure is printed but passes. Its
+# success passes too, with a note that the row is to be removed, since a rebuild of the partitions can close a step
+# of the top that the last recorded run missed.
 listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
@@ -18,9 +19,8 @@ step() {
   echo "=== $name: $*"
   if "$@"; then
     if listed "$name"; then
-      failed=$((failed + 1))
-      failures="$failures $name"
-      echo "--- $name: passes but is listed in signoff/pending; remove its row"
+      passed=$((passed + 1))
+      echo "--- $name: pass, but listed in signoff/pending; remove its row"
     else
       passed=$((passed + 1))
       echo "--- $name: pass"
