@@ -3,7 +3,8 @@ Ilex-DIR design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone, by reviewers who had no part in
 it. Three reviews ran side by side: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second
-review of the plan added six cases (R1 to R6). Each row gives the failing case as found, its severity, the fix now in the
+review of the plan added six cases (R1 to R6). Rows M1 to M3 and P1 came from the models, and T1 from the testbench.
+Each row gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Every fix is written into the specification (Ilex-DIR specification)
 and, where it concerns the directory's behaviour, into the reference model.
 
@@ -94,38 +95,40 @@ and, where it concerns the directory's behaviour, into the reference model.
        the snoop engine blocked the strip's east exit.
      - high
      - The strip is about 60 um tall under a single row of banks, with the snoop engine at the row's east end.
-     - global route of the top with its congestion map
-     - not run yet
+     - global and detailed route of the top with its congestion map
+     - the strip routes with 0 violations once the host port's queues are spread (run ``ilex_dir_route_4``), but the
+       last top build left router violations at the strip's east end (``runs/routing_first.rst``)
    * - B2
      - SRAM output, compare, decision, an 8:1 mux across the bank and the write-data fan-out came to 1,067 ps, and
        arbitration with the match to about 950 ps before skew.
      - high
      - Each way forms its write word beside its SRAM so only enables cross the bank, and the match vectors are
        registered a cycle ahead with a one-entry compare for the newest allocation.
-     - placed timing of the bank at SS with both paths reported
-     - bank WNS +4.7 ps at placement (run ``ilex_bank_place_3``)
+     - timing of the routed bank at SS and FF on extracted parasitics
+     - setup +42.5 ps, hold +11.2 ps, every mode and corner (run ``ilex_bank_signoff_2``)
    * - B3
      - The bank's port band was at most 20 um, the register file is 33.6 um tall, and the tracker needs about 3,100 um2.
      - medium
      - The bank is two columns of four ways, about 100 x 206 um, with the tracker and register file in the south band.
-     - bank floorplan and placement density map
-     - bank placed at 61.97% in 114.912 x 206.28 um (runs ``ilex_bank_place_3``, ``ilex_dir_floorplan_check``)
+     - bank floorplan, routing and the floorplan check
+     - 111.456 x 206.28 um at 61.86% starting utilization, routed with 0 violations (run ``ilex_bank_route_3``)
    * - B4
      - The top's 2% share of the IR drop could not feed the banks' 2.2 W/mm2 from bumps 50 um apart (3.7%).
      - medium
      - Bumps at most 40 um apart per rail (35 um chosen, about 1.8% by scaling), modelled as sources on the M9 straps
        under each pad.
      - IR-drop analysis of the top with those sources
-     - not run yet
+     - not run: the top has no final database yet; the partitions' own 1% passes (runs ``ilex_bank_signoff_2``,
+       ``ilex_snoop_signoff_2``)
    * - B5
      - The snoop table alone has about 5,900 flops against 4 chains of 1,500, and the top has at least 5,500.
      - low
-     - Chain counts set from the first synthesis: eight a bank, seven in the snoop engine, ten on ``clk`` and one on
-       ``pclk`` in the top.
+     - Chain counts set from the synthesis: eight a bank, seven in the snoop engine, fifteen on ``clk`` and one on
+       ``pclk`` in the top, 55 at the top pins.
      - scan shift simulation through every chain
-     - bank passes with eight chains, the snoop engine and the top were over 1,500 before their counts were raised
-       (run ``scan_shift_first``)
-       (``ilex_dir_synth_1``), so the fix falls short until the scan ports are widened
+     - bank 8 chains (longest 1,382) and snoop engine 7 (longest 1,406) shift clean on their routed databases; the
+       top's 16 own chains are stitched at 1,361 to 1,362 flops, and its shift simulation was not run on a routed top
+       (``runs/routing_first.rst``)
    * - R1
      - A read's DRS arrives before its Cmp, the ``hrsp_`` handshake retires the entry, and a new read reuses the tag.
        The late Cmp completes the new read, which then holds a BISnp for its ``hrsp_`` while the device holds that read
@@ -229,3 +232,12 @@ columns.
      - pipeline model (``pipeline_set``), and a testbench case of a replayed read and a read of another line of a full
        set on back-to-back slots
      - pipeline model passes, testbench passes (run ``bench_first``)
+   * - T1
+     - A BISnp released by an early conflict that then waits in the wait table for a job slot replays with its own
+       read back in the match. It parks on that read again and sends a second and a third BIConflict, and with only
+       the match fixed it drops the reading group's presence bit.
+     - high
+     - Each wait-table entry keeps the release (keep, prior, group and the entry it came from), and a replay with keep
+       leaves its origin out of the match.
+     - testbench ``random +seed=4`` and ``+seed=7``, which found it once the workload followed the specification
+     - testbench passes, 16 of 16 items (run ``fix_function``)
