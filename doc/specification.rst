@@ -41,10 +41,10 @@ that holds the crossbar, the CXL.mem and host ports and the APB registers.
      - none
 
 The four banks come from one netlist. The sizing parameter is ``TRACKER_DEPTH``, the tracker entries of each bank. We
-planned 96 and accept 24 to 128. It is set to 86, the value whose slice total comes nearest 290,000 placed cells by
-the counts of the trial netlist with the top's 16-entry per-bank queues (run record tracker_depth). A tracker entry is
-held from the lookup that allocates it until its read retires, so the slice holds at most 4 x ``TRACKER_DEPTH`` reads
-(344 at 86), waiting reads included.
+planned 96 and accept 24 to 128. It is set to 84, the value whose slice total comes nearest 290,000 placed cells by
+the counts of the routed layouts at 86 entries (run record tracker_depth). A tracker entry is held from the lookup
+that allocates it until its read retires, so the slice holds at most 4 x ``TRACKER_DEPTH`` reads (336 at 84),
+waiting reads included.
 
 Names used throughout:
 
@@ -317,7 +317,7 @@ about 90 cycles, so about 5 of the 16 slots are busy. The ``snp_rsp_`` port take
 targets every group holds it for 24 cycles.
 
 Reads in flight are checked the same way. At 1.2 reads per cycle and a device read round trip of 200 cycles plus about
-20 in the slice, 264 reads are in flight against 344 entries at 86. At the bottom of the range (24, 96 entries) the
+20 in the slice, 264 reads are in flight against 336 entries at 84. At the bottom of the range (24, 96 entries) the
 slice keeps the same rate only for a device round trip of about 60 cycles.
 
 Memories
@@ -443,7 +443,7 @@ The wider banks make the row, not the strip, set the 2:1 outline, so the strip h
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline below follows from the frozen RTL (``TRACKER_DEPTH`` 86, 16-entry per-bank queues in the top) and is
+The outline below follows from the frozen RTL (``TRACKER_DEPTH`` 84, 16-entry per-bank queues in the top) and is
 the one that the flow builds. Each partition's core is 204.12 um tall, the height of four ways and the south band,
 with a 1.08 um margin on every side. Its width is the cell area, macros included and flops counted as the scan flops
 that replace them, over the starting utilization and the core height, rounded up to 0.432 um, the step where the
@@ -456,34 +456,36 @@ that replace them, over the starting utilization and the core height, rounded up
      - Derivation
      - Result
    * - Bank
-     - 13,786.9 um2 / 0.62 / 204.12 um = 108.94 um, rounded to 109.296 um, plus 2 x 1.08 um
-     - 111.456 x 206.28 um
+     - 13,758.9 um2 / 0.62 / 204.12 um = 108.72 um, rounded to 108.864 um, plus 2 x 1.08 um
+     - 111.024 x 206.28 um
    * - Snoop engine
      - 8,372.1 um2 / 0.64 / 204.12 um = 64.09 um, rounded to 64.368 um, plus 2 x 1.08 um
      - 66.528 x 206.28 um
    * - Row
-     - 4 x 111.456 + 66.528 + 4 channels of 10.368 um
-     - 553.824 um
+     - 4 x 111.024 + 66.528 + 4 channels of 10.368 um
+     - 552.096 um
    * - Height
      - the larger of the row plus a 60.48 um strip (266.76 um) and half the row plus two 15 um port columns
-       (291.91 um), rounded up to whole 0.27 um rows
-     - 292.14 um
+       (291.05 um), rounded up to whole 0.27 um rows
+     - 291.06 um
    * - Outline
      - 2:1, so twice the height
-     - 584.28 x 292.14 um (170,692 um2)
+     - 582.12 x 291.06 um (169,432 um2)
    * - Strip
      - height less the row
-     - 85.86 um
+     - 84.78 um
 
-Since the row sets the height, the strip is 25 um taller than its wires first needed, and the port columns are 15.2 um
-wide on each side of the row.
+Since the row sets the height, the strip is 24 um taller than its wires first needed, and the port columns are 15.0 um
+wide on each side of the row. The bank's figure is that of its floorplan at 84 entries with the wait-table fix, and
+the row, height and outline follow from it by the top's floorplan script; the top was not floorplanned at 84 entries
+in this round.
 
 Partitions and strip
 ~~~~~~~~~~~~~~~~~~~~
 
 - Bank. The eight ways stand in two columns of four, the west column in MY and the east one in R0, so that both face a
   central logic region. The tracker, its register file and the queues sit in the south band along the port edge. The
-  tracker takes about 2,800 um2 at 86 entries.
+  tracker takes about 2,750 um2 at 84 entries.
 - Snoop engine. Its two SRAMs are stacked and face the logic. ``snp_`` ports come straight from the east edge.
 - Strip, at least 60 um. About 1,500 wires cross its middle, 1,084 of them in the two 512-bit buses. M4 (48 nm pitch)
   and M6 (64 nm) give 1,250 and 937 tracks over 60 um. We keep about 85% after the power via stacks, about 1,850, so the
@@ -673,7 +675,7 @@ synchronizer's first stage.
      - Flops
      - Chains
      - Flops a chain
-   * - bank (each, ``TRACKER_DEPTH`` 86)
+   * - bank (each, ``TRACKER_DEPTH`` 84)
      - 11,892 (``ilex_bank_synth_1``)
      - 8
      - 1,486 or 1,487 (``ilex_bank_place_3``)

@@ -1288,7 +1288,7 @@ module ilex_tb;
     end
     stall_expected = 0;
     // R3 in every tracker entry: each entry holds an upgrade from S, and an early BISnpInv must snoop its group
-    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 86;
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 84;
     for (int i = 0; i < depth; i++) begin
       for (int bank = 0; bank < BANKS; bank++) read_line((i + bank) % GROUPS, HREQ_RDSHARED, line_at(bank, i, 100 + bank));
     end
@@ -1337,7 +1337,7 @@ module ilex_tb;
     longint                 start;
     longint                 at;
     logic [LINE_ADDR_W-1:0] addr;
-    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 86;
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 84;
     clear_logs();
     device_hold = 1;
     for (int i = 0; i < depth; i++) begin
@@ -1495,7 +1495,7 @@ module ilex_tb;
     fill_trackers();
 
     // Every tracker entry waits for a way: eight reads a bank hold the ways of one set, the rest wait on that set.
-    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 86;
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 84;
     clear_logs();
     device_hold    = 1;
     stall_expected = 1;

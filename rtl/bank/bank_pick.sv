@@ -1,6 +1,6 @@
 // Lowest set bit of a request vector, as a one-hot vector and an index, in logarithmic depth.
 module bank_pick #(
-  parameter int N = 86,
+  parameter int N = 84,
   parameter int W = 7
 ) (
   input  logic [N-1:0] request,

@@ -2,7 +2,7 @@
 module ilex_bank
   import ilex_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 86
+  parameter int TRACKER_DEPTH = 84
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

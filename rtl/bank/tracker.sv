@@ -2,7 +2,7 @@
 module tracker
   import ilex_pkg::*;
 #(
-  parameter int DEPTH = 86
+  parameter int DEPTH = 84
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
