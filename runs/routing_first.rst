@@ -94,6 +94,22 @@ Top
      - passes, 111% at the tightest
      - 0
      - -58.4 (TNS -6,356), +4.6
+   * - ``ilex_dir_route_5``
+     - as 4 on the banks of ``ilex_bank_route_3``, RwD stages in regions of their own, clock drivers of the host
+       port registers moved up the tree
+     - not run: -91.0 ps after the tree
+     - not run
+     -
+   * - ``ilex_dir_route_6``
+     - as 5 without the clock moves
+     - -862.9 setup and -77.8 hold on routed estimates
+     - 1,174 after 20 rounds (stopped)
+     -
+   * - ``ilex_dir_route_7``
+     - the floorplan of 4 on the banks of ``ilex_bank_route_3``, no repair on the routed top
+     - -392.7 setup and -1.6 hold on routed estimates
+     - 823 after 24 rounds
+     - not extracted (344 faults)
 
 In ``ilex_dir_route_1`` nearly all the violations lay between x = 525 and 550 um in the strip. The 16-entry per-bank
 read queues (3,700 cells) are pulled toward the port registers in the 45 um host region, and they stood in a wall
@@ -103,13 +119,22 @@ pins, and 5,797 nets then had to cross into it over 3,427 tracks. Padding the qu
 ``ilex_dir_route_4`` misses setup in two places. The RwD pipeline from the snoop engine to the west edge had its
 writeback stage 170 um west of the engine and its halfway stage at x = 45 um, so one stage carried 290 um of wire
 (-58.4 ps, 61 ends at -57.7 ps from the engine's pins). The ``hrsp_`` output registers were clocked about 90 ps after
-the mean arrival from which the output budget counts (-31.8 ps, 213 ends). The next run gives each RwD stage its own
-stretch of the strip and moves the clock drivers of the ``hrsp_`` entry registers up the tree. Moving those of the
-select flops and ``hreq_`` registers too brought them 75 ps early, and their input paths then missed by 91 ps after
-the tree, so that run was stopped before routing.
+the mean arrival from which the output budget counts (-31.8 ps, 213 ends). ``ilex_dir_route_5`` gave each RwD stage a 60 um
+stretch of the strip and moved the clock drivers of the host port registers up the tree. The select flops and the
+``hreq_`` registers then came 75 ps early, and their input paths missed by 91 ps after the tree, so the run was
+stopped. Moving leaf buffers up made them later rather than earlier, since each move added the wire back to the upper
+buffer and loaded it (one gated branch went from 101 to 158 ps after the mean), so the moves were dropped. The
+placer keeps other cells out of a region, so in ``ilex_dir_route_6`` the two RwD stretches shut the DRS path and the
+queues out of 120 um of the strip, and global routing fell to -862.9 ps. Giving the tree builder 60 ps of useful skew
+changed nothing, since with a 60 ps skew limit it kept 58 ps back for legalizing and routing. The top was built again
+with the floorplan of ``ilex_dir_route_4`` (``ilex_dir_route_7``), on the banks of ``ilex_bank_route_3``. After the
+tree it read -2.1 ps, but the router left 823 violations at the east end of the strip, and the final report stopped
+when the extraction refused the 344 shorts and spacing faults among them. The repair on the routed database had spent
+25 minutes on that top in an earlier try with every round undone, so it is now left out at the top. The final DEF and
+netlist were written before the extraction, and the GDS was merged by hand from them for the top's sign-off run.
 
 What was not run
 ----------------
 
-The runs were single tries at one thread count each (bank 6, snoop engine 4, top 8 for routing). Hold at the top
-and flat timing across the levels were not read on these databases.
+The runs were single tries at one thread count each (bank 6, snoop engine 4, top 8 for routing). The top was not
+extracted, and none of these layouts was built at the frozen 84 tracker entries.
