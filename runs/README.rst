@@ -232,3 +232,133 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      -
      - 42,070 cells, 7,884 um2
+   * - ``ilex_bank_route_1``
+     - bank
+     - routed, extracted
+     - -27.1
+     - -1277.1
+     - 7.1
+     -
+     - 0
+     -
+   * - ``ilex_bank_route_2``
+     - bank
+     - routed, repaired, extracted
+     - 10.5
+     - 0
+     - 11.5
+     -
+     - 0
+     -
+   * - ``ilex_bank_route_3``
+     - bank
+     - routed, extracted (M5 straps 2.7 um)
+     - 36.5
+     - 0
+     - 11.5
+     -
+     - 0
+     - 60,093 cells
+   * - ``ilex_snoop_route_1``
+     - snoop
+     - routed, extracted
+     - 19.2
+     - 0
+     - 8.6
+     -
+     - 0
+     -
+   * - ``ilex_snoop_route_2``
+     - snoop
+     - routed, repaired, extracted
+     - 19.3
+     - 0
+     - 12.2
+     -
+     - 0
+     - 33,936 cells
+   * - ``ilex_dir_route_1``
+     - top
+     - detailed route
+     -
+     -
+     -
+     - 9,297 edges over
+     - 1,227
+     -
+   * - ``ilex_dir_route_2``
+     - top
+     - global route (stopped)
+     -
+     -
+     -
+     - 749% peak
+     -
+     -
+   * - ``ilex_dir_route_3``
+     - top
+     - global route (stopped)
+     -
+     -
+     -
+     - 139% peak
+     -
+     -
+   * - ``ilex_dir_route_4``
+     - top
+     - routed, extracted
+     - -58.4
+     - -6356.4
+     - 4.6
+     - 111% peak
+     - 0
+     -
+   * - ``ilex_dir_route_5``
+     - top
+     - clock tree (stopped)
+     - -91.0
+     -
+     -
+     -
+     -
+     -
+   * - ``ilex_dir_route_6``
+     - top
+     - detailed route (stopped)
+     - -862.9 (global route)
+     - -199011
+     - -77.8
+     -
+     - 1,174
+     -
+   * - ``ilex_dir_route_7``
+     - top
+     - detailed route, no extraction
+     - -392.7 (global route)
+     - -113112
+     - -1.6
+     -
+     - 823
+     -
+   * - ``ilex_bank_signoff_2``
+     - bank
+     - whole sign-off, 26 passed, mutants failed
+     - 42.5
+     -
+     - 11.2
+     -
+     - pass
+     - 9,074 um2
+   * - ``ilex_snoop_signoff_2``
+     - snoop
+     - whole sign-off, 26 passed, mutants failed
+     - 26.5
+     -
+     - 11.8
+     -
+     - pass
+     - 6,048 um2
+
+Records of this round: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
+``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``. The top's
+whole sign-off run is recorded in ``ilex_dir_signoff_1``.

@@ -1,0 +1,27 @@
+name,figure,value
+ilex_bank,bench_ops_per_cycle,1.927
+ilex_bank,cell_area_um2,9074.49
+ilex_bank,core_area_um2,22309.5
+ilex_bank,die_area_um2,22991.1
+ilex_bank,excepted_endpoints,0
+ilex_bank,exceptions,2
+ilex_bank,hold_slack_ns,0.011241
+ilex_bank,period_ns,0.952
+ilex_bank,power_mw,73.2556
+ilex_bank,setup_slack_ns,0.042505
+ilex_bank,synth_cells,46684
+ilex_bank,timed_endpoints,46684
+ilex_bank,wire_length_um,505304
+ilex_snoop,bench_ops_per_cycle,1.927
+ilex_snoop,cell_area_um2,6048.45
+ilex_snoop,core_area_um2,13138.8
+ilex_snoop,die_area_um2,13723.4
+ilex_snoop,excepted_endpoints,0
+ilex_snoop,exceptions,2
+ilex_snoop,hold_slack_ns,0.011825
+ilex_snoop,period_ns,0.952
+ilex_snoop,power_mw,21.6864
+ilex_snoop,setup_slack_ns,0.026498
+ilex_snoop,synth_cells,25289
+ilex_snoop,timed_endpoints,42186
+ilex_snoop,wire_length_um,286973
