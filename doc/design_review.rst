@@ -115,8 +115,8 @@ and, where it concerns the directory's behaviour, into the reference model.
    * - B4
      - The top's 2% share of the IR drop could not feed the banks' 2.2 W/mm2 from bumps 50 um apart (3.7%).
      - medium
-     - Bumps at most 40 um apart per rail (35 um chosen, about 1.8% by scaling), modelled as sources on the M9 straps
-       under each pad.
+     - Bumps at most 40 um apart per rail (40 um, on the M9 straps that alternate VDD and VSS every 20 um), modelled
+       as sources on the M9 strap under each pad.
      - IR-drop analysis of the top with those sources
      - not run: the top has no final database yet; the partitions' own 1% passes (runs ``ilex_bank_signoff_2``,
        ``ilex_snoop_signoff_2``)

@@ -704,8 +704,9 @@ levels add along the path from a bump to a cell:
 
 The banks draw about 2.2 W/mm2 (about 45 mW a bank, of which 35 mW in its macros). The review's estimate for one source
 per bump at 50 um pitch was 3.7% in the top. The drop of a grid fed at points scales roughly as the square of the pitch,
-which gives 2.4% at 40 um and 2.0% at 36 um. We therefore place the bumps at 35 um pitch per rail (1.8%), within the 40
-um bound, and model each as sources on the M9 straps under its pad.
+which gives 2.4% at 40 um and 2.0% at 36 um. The M9 straps stand 20 um apart, alternating VDD and VSS, so a bump
+of each rail lands on its own strap at the 40 um bound, and each is modelled as three sources on the strap under
+its 16 um pad. That estimate lies above the top's 2%, and only the measured drop decides.
 
 Vt mix. SLVT is at most 32% of cells, LVT is unrestricted. Hold buffers stay under 7% of cell area.
 

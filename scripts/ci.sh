@@ -92,10 +92,10 @@ step slack_partitions python3 scripts/slack_gate.py --hold \
   ilex_bank=build/ilex_bank/final_report.log \
   ilex_snoop=build/ilex_snoop/final_report.log
 step slack_top python3 scripts/slack_gate.py --hold ilex_dir=build/ilex_dir/final_report.log
-step routing python3 scripts/route_gate.py \
+step routing_partitions python3 scripts/route_gate.py \
   ilex_bank=build/ilex_bank/orfs/reports/asap7/ilex_bank/base/5_route_drc.rpt \
-  ilex_snoop=build/ilex_snoop/orfs/reports/asap7/ilex_snoop/base/5_route_drc.rpt \
-  ilex_dir=build/ilex_dir/orfs/reports/asap7/ilex_dir/base/5_route_drc.rpt
+  ilex_snoop=build/ilex_snoop/orfs/reports/asap7/ilex_snoop/base/5_route_drc.rpt
+step routing_top python3 scripts/route_gate.py ilex_dir=build/ilex_dir/orfs/reports/asap7/ilex_dir/base/5_route_drc.rpt
 
 wait "$function_pid"
 cat build/ci_function.log

@@ -79,36 +79,40 @@ reason = "held in the core from the acknowledge until the next request, and read
 
 # POWER
 # Bumps stand 40 um apart on each rail, VDD and VSS offset by half a pitch in both directions. Each 16 um pad
-# feeds the M9 strap below it at three points.
+# feeds the M9 strap below it at three points. The M9 straps run up the die from 13.2 to 274.8 um, VDD centred at
+# 39.2 um plus multiples of 40 um and VSS at 19.2 um plus multiples of 40 um.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 20.0, 14.0], ["M9", 20.0, 20.0], ["M9", 20.0, 26.0], ["M9", 20.0, 54.0], ["M9", 20.0, 60.0], ["M9", 20.0, 66.0], ["M9", 20.0, 94.0], ["M9", 20.0, 100.0], ["M9", 20.0, 106.0], ["M9", 20.0, 134.0], ["M9", 20.0, 140.0], ["M9", 20.0, 146.0], ["M9", 20.0, 174.0], ["M9", 20.0, 180.0], ["M9", 20.0, 186.0], ["M9", 20.0, 214.0], ["M9", 20.0, 220.0], ["M9", 20.0, 226.0], ["M9", 20.0, 254.0], ["M9", 20.0, 260.0], ["M9", 20.0, 266.0],
-  ["M9", 60.0, 14.0], ["M9", 60.0, 20.0], ["M9", 60.0, 26.0], ["M9", 60.0, 54.0], ["M9", 60.0, 60.0], ["M9", 60.0, 66.0], ["M9", 60.0, 94.0], ["M9", 60.0, 100.0], ["M9", 60.0, 106.0], ["M9", 60.0, 134.0], ["M9", 60.0, 140.0], ["M9", 60.0, 146.0], ["M9", 60.0, 174.0], ["M9", 60.0, 180.0], ["M9", 60.0, 186.0], ["M9", 60.0, 214.0], ["M9", 60.0, 220.0], ["M9", 60.0, 226.0], ["M9", 60.0, 254.0], ["M9", 60.0, 260.0], ["M9", 60.0, 266.0],
-  ["M9", 100.0, 14.0], ["M9", 100.0, 20.0], ["M9", 100.0, 26.0], ["M9", 100.0, 54.0], ["M9", 100.0, 60.0], ["M9", 100.0, 66.0], ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0], ["M9", 100.0, 134.0], ["M9", 100.0, 140.0], ["M9", 100.0, 146.0], ["M9", 100.0, 174.0], ["M9", 100.0, 180.0], ["M9", 100.0, 186.0], ["M9", 100.0, 214.0], ["M9", 100.0, 220.0], ["M9", 100.0, 226.0], ["M9", 100.0, 254.0], ["M9", 100.0, 260.0], ["M9", 100.0, 266.0],
-  ["M9", 140.0, 14.0], ["M9", 140.0, 20.0], ["M9", 140.0, 26.0], ["M9", 140.0, 54.0], ["M9", 140.0, 60.0], ["M9", 140.0, 66.0], ["M9", 140.0, 94.0], ["M9", 140.0, 100.0], ["M9", 140.0, 106.0], ["M9", 140.0, 134.0], ["M9", 140.0, 140.0], ["M9", 140.0, 146.0], ["M9", 140.0, 174.0], ["M9", 140.0, 180.0], ["M9", 140.0, 186.0], ["M9", 140.0, 214.0], ["M9", 140.0, 220.0], ["M9", 140.0, 226.0], ["M9", 140.0, 254.0], ["M9", 140.0, 260.0], ["M9", 140.0, 266.0],
-  ["M9", 180.0, 14.0], ["M9", 180.0, 20.0], ["M9", 180.0, 26.0], ["M9", 180.0, 54.0], ["M9", 180.0, 60.0], ["M9", 180.0, 66.0], ["M9", 180.0, 94.0], ["M9", 180.0, 100.0], ["M9", 180.0, 106.0], ["M9", 180.0, 134.0], ["M9", 180.0, 140.0], ["M9", 180.0, 146.0], ["M9", 180.0, 174.0], ["M9", 180.0, 180.0], ["M9", 180.0, 186.0], ["M9", 180.0, 214.0], ["M9", 180.0, 220.0], ["M9", 180.0, 226.0], ["M9", 180.0, 254.0], ["M9", 180.0, 260.0], ["M9", 180.0, 266.0],
-  ["M9", 220.0, 14.0], ["M9", 220.0, 20.0], ["M9", 220.0, 26.0], ["M9", 220.0, 54.0], ["M9", 220.0, 60.0], ["M9", 220.0, 66.0], ["M9", 220.0, 94.0], ["M9", 220.0, 100.0], ["M9", 220.0, 106.0], ["M9", 220.0, 134.0], ["M9", 220.0, 140.0], ["M9", 220.0, 146.0], ["M9", 220.0, 174.0], ["M9", 220.0, 180.0], ["M9", 220.0, 186.0], ["M9", 220.0, 214.0], ["M9", 220.0, 220.0], ["M9", 220.0, 226.0], ["M9", 220.0, 254.0], ["M9", 220.0, 260.0], ["M9", 220.0, 266.0],
-  ["M9", 260.0, 14.0], ["M9", 260.0, 20.0], ["M9", 260.0, 26.0], ["M9", 260.0, 54.0], ["M9", 260.0, 60.0], ["M9", 260.0, 66.0], ["M9", 260.0, 94.0], ["M9", 260.0, 100.0], ["M9", 260.0, 106.0], ["M9", 260.0, 134.0], ["M9", 260.0, 140.0], ["M9", 260.0, 146.0], ["M9", 260.0, 174.0], ["M9", 260.0, 180.0], ["M9", 260.0, 186.0], ["M9", 260.0, 214.0], ["M9", 260.0, 220.0], ["M9", 260.0, 226.0], ["M9", 260.0, 254.0], ["M9", 260.0, 260.0], ["M9", 260.0, 266.0],
-  ["M9", 300.0, 14.0], ["M9", 300.0, 20.0], ["M9", 300.0, 26.0], ["M9", 300.0, 54.0], ["M9", 300.0, 60.0], ["M9", 300.0, 66.0], ["M9", 300.0, 94.0], ["M9", 300.0, 100.0], ["M9", 300.0, 106.0], ["M9", 300.0, 134.0], ["M9", 300.0, 140.0], ["M9", 300.0, 146.0], ["M9", 300.0, 174.0], ["M9", 300.0, 180.0], ["M9", 300.0, 186.0], ["M9", 300.0, 214.0], ["M9", 300.0, 220.0], ["M9", 300.0, 226.0], ["M9", 300.0, 254.0], ["M9", 300.0, 260.0], ["M9", 300.0, 266.0],
-  ["M9", 340.0, 14.0], ["M9", 340.0, 20.0], ["M9", 340.0, 26.0], ["M9", 340.0, 54.0], ["M9", 340.0, 60.0], ["M9", 340.0, 66.0], ["M9", 340.0, 94.0], ["M9", 340.0, 100.0], ["M9", 340.0, 106.0], ["M9", 340.0, 134.0], ["M9", 340.0, 140.0], ["M9", 340.0, 146.0], ["M9", 340.0, 174.0], ["M9", 340.0, 180.0], ["M9", 340.0, 186.0], ["M9", 340.0, 214.0], ["M9", 340.0, 220.0], ["M9", 340.0, 226.0], ["M9", 340.0, 254.0], ["M9", 340.0, 260.0], ["M9", 340.0, 266.0],
-  ["M9", 380.0, 14.0], ["M9", 380.0, 20.0], ["M9", 380.0, 26.0], ["M9", 380.0, 54.0], ["M9", 380.0, 60.0], ["M9", 380.0, 66.0], ["M9", 380.0, 94.0], ["M9", 380.0, 100.0], ["M9", 380.0, 106.0], ["M9", 380.0, 134.0], ["M9", 380.0, 140.0], ["M9", 380.0, 146.0], ["M9", 380.0, 174.0], ["M9", 380.0, 180.0], ["M9", 380.0, 186.0], ["M9", 380.0, 214.0], ["M9", 380.0, 220.0], ["M9", 380.0, 226.0], ["M9", 380.0, 254.0], ["M9", 380.0, 260.0], ["M9", 380.0, 266.0],
-  ["M9", 420.0, 14.0], ["M9", 420.0, 20.0], ["M9", 420.0, 26.0], ["M9", 420.0, 54.0], ["M9", 420.0, 60.0], ["M9", 420.0, 66.0], ["M9", 420.0, 94.0], ["M9", 420.0, 100.0], ["M9", 420.0, 106.0], ["M9", 420.0, 134.0], ["M9", 420.0, 140.0], ["M9", 420.0, 146.0], ["M9", 420.0, 174.0], ["M9", 420.0, 180.0], ["M9", 420.0, 186.0], ["M9", 420.0, 214.0], ["M9", 420.0, 220.0], ["M9", 420.0, 226.0], ["M9", 420.0, 254.0], ["M9", 420.0, 260.0], ["M9", 420.0, 266.0],
-  ["M9", 460.0, 14.0], ["M9", 460.0, 20.0], ["M9", 460.0, 26.0], ["M9", 460.0, 54.0], ["M9", 460.0, 60.0], ["M9", 460.0, 66.0], ["M9", 460.0, 94.0], ["M9", 460.0, 100.0], ["M9", 460.0, 106.0], ["M9", 460.0, 134.0], ["M9", 460.0, 140.0], ["M9", 460.0, 146.0], ["M9", 460.0, 174.0], ["M9", 460.0, 180.0], ["M9", 460.0, 186.0], ["M9", 460.0, 214.0], ["M9", 460.0, 220.0], ["M9", 460.0, 226.0], ["M9", 460.0, 254.0], ["M9", 460.0, 260.0], ["M9", 460.0, 266.0],
-  ["M9", 500.0, 14.0], ["M9", 500.0, 20.0], ["M9", 500.0, 26.0], ["M9", 500.0, 54.0], ["M9", 500.0, 60.0], ["M9", 500.0, 66.0], ["M9", 500.0, 94.0], ["M9", 500.0, 100.0], ["M9", 500.0, 106.0], ["M9", 500.0, 134.0], ["M9", 500.0, 140.0], ["M9", 500.0, 146.0], ["M9", 500.0, 174.0], ["M9", 500.0, 180.0], ["M9", 500.0, 186.0], ["M9", 500.0, 214.0], ["M9", 500.0, 220.0], ["M9", 500.0, 226.0], ["M9", 500.0, 254.0], ["M9", 500.0, 260.0], ["M9", 500.0, 266.0],
+  ["M9", 39.2, 14.0], ["M9", 39.2, 20.0], ["M9", 39.2, 26.0], ["M9", 39.2, 54.0], ["M9", 39.2, 60.0], ["M9", 39.2, 66.0], ["M9", 39.2, 94.0], ["M9", 39.2, 100.0], ["M9", 39.2, 106.0], ["M9", 39.2, 134.0], ["M9", 39.2, 140.0], ["M9", 39.2, 146.0], ["M9", 39.2, 174.0], ["M9", 39.2, 180.0], ["M9", 39.2, 186.0], ["M9", 39.2, 214.0], ["M9", 39.2, 220.0], ["M9", 39.2, 226.0], ["M9", 39.2, 254.0], ["M9", 39.2, 260.0], ["M9", 39.2, 266.0],
+  ["M9", 79.2, 14.0], ["M9", 79.2, 20.0], ["M9", 79.2, 26.0], ["M9", 79.2, 54.0], ["M9", 79.2, 60.0], ["M9", 79.2, 66.0], ["M9", 79.2, 94.0], ["M9", 79.2, 100.0], ["M9", 79.2, 106.0], ["M9", 79.2, 134.0], ["M9", 79.2, 140.0], ["M9", 79.2, 146.0], ["M9", 79.2, 174.0], ["M9", 79.2, 180.0], ["M9", 79.2, 186.0], ["M9", 79.2, 214.0], ["M9", 79.2, 220.0], ["M9", 79.2, 226.0], ["M9", 79.2, 254.0], ["M9", 79.2, 260.0], ["M9", 79.2, 266.0],
+  ["M9", 119.2, 14.0], ["M9", 119.2, 20.0], ["M9", 119.2, 26.0], ["M9", 119.2, 54.0], ["M9", 119.2, 60.0], ["M9", 119.2, 66.0], ["M9", 119.2, 94.0], ["M9", 119.2, 100.0], ["M9", 119.2, 106.0], ["M9", 119.2, 134.0], ["M9", 119.2, 140.0], ["M9", 119.2, 146.0], ["M9", 119.2, 174.0], ["M9", 119.2, 180.0], ["M9", 119.2, 186.0], ["M9", 119.2, 214.0], ["M9", 119.2, 220.0], ["M9", 119.2, 226.0], ["M9", 119.2, 254.0], ["M9", 119.2, 260.0], ["M9", 119.2, 266.0],
+  ["M9", 159.2, 14.0], ["M9", 159.2, 20.0], ["M9", 159.2, 26.0], ["M9", 159.2, 54.0], ["M9", 159.2, 60.0], ["M9", 159.2, 66.0], ["M9", 159.2, 94.0], ["M9", 159.2, 100.0], ["M9", 159.2, 106.0], ["M9", 159.2, 134.0], ["M9", 159.2, 140.0], ["M9", 159.2, 146.0], ["M9", 159.2, 174.0], ["M9", 159.2, 180.0], ["M9", 159.2, 186.0], ["M9", 159.2, 214.0], ["M9", 159.2, 220.0], ["M9", 159.2, 226.0], ["M9", 159.2, 254.0], ["M9", 159.2, 260.0], ["M9", 159.2, 266.0],
+  ["M9", 199.2, 14.0], ["M9", 199.2, 20.0], ["M9", 199.2, 26.0], ["M9", 199.2, 54.0], ["M9", 199.2, 60.0], ["M9", 199.2, 66.0], ["M9", 199.2, 94.0], ["M9", 199.2, 100.0], ["M9", 199.2, 106.0], ["M9", 199.2, 134.0], ["M9", 199.2, 140.0], ["M9", 199.2, 146.0], ["M9", 199.2, 174.0], ["M9", 199.2, 180.0], ["M9", 199.2, 186.0], ["M9", 199.2, 214.0], ["M9", 199.2, 220.0], ["M9", 199.2, 226.0], ["M9", 199.2, 254.0], ["M9", 199.2, 260.0], ["M9", 199.2, 266.0],
+  ["M9", 239.2, 14.0], ["M9", 239.2, 20.0], ["M9", 239.2, 26.0], ["M9", 239.2, 54.0], ["M9", 239.2, 60.0], ["M9", 239.2, 66.0], ["M9", 239.2, 94.0], ["M9", 239.2, 100.0], ["M9", 239.2, 106.0], ["M9", 239.2, 134.0], ["M9", 239.2, 140.0], ["M9", 239.2, 146.0], ["M9", 239.2, 174.0], ["M9", 239.2, 180.0], ["M9", 239.2, 186.0], ["M9", 239.2, 214.0], ["M9", 239.2, 220.0], ["M9", 239.2, 226.0], ["M9", 239.2, 254.0], ["M9", 239.2, 260.0], ["M9", 239.2, 266.0],
+  ["M9", 279.2, 14.0], ["M9", 279.2, 20.0], ["M9", 279.2, 26.0], ["M9", 279.2, 54.0], ["M9", 279.2, 60.0], ["M9", 279.2, 66.0], ["M9", 279.2, 94.0], ["M9", 279.2, 100.0], ["M9", 279.2, 106.0], ["M9", 279.2, 134.0], ["M9", 279.2, 140.0], ["M9", 279.2, 146.0], ["M9", 279.2, 174.0], ["M9", 279.2, 180.0], ["M9", 279.2, 186.0], ["M9", 279.2, 214.0], ["M9", 279.2, 220.0], ["M9", 279.2, 226.0], ["M9", 279.2, 254.0], ["M9", 279.2, 260.0], ["M9", 279.2, 266.0],
+  ["M9", 319.2, 14.0], ["M9", 319.2, 20.0], ["M9", 319.2, 26.0], ["M9", 319.2, 54.0], ["M9", 319.2, 60.0], ["M9", 319.2, 66.0], ["M9", 319.2, 94.0], ["M9", 319.2, 100.0], ["M9", 319.2, 106.0], ["M9", 319.2, 134.0], ["M9", 319.2, 140.0], ["M9", 319.2, 146.0], ["M9", 319.2, 174.0], ["M9", 319.2, 180.0], ["M9", 319.2, 186.0], ["M9", 319.2, 214.0], ["M9", 319.2, 220.0], ["M9", 319.2, 226.0], ["M9", 319.2, 254.0], ["M9", 319.2, 260.0], ["M9", 319.2, 266.0],
+  ["M9", 359.2, 14.0], ["M9", 359.2, 20.0], ["M9", 359.2, 26.0], ["M9", 359.2, 54.0], ["M9", 359.2, 60.0], ["M9", 359.2, 66.0], ["M9", 359.2, 94.0], ["M9", 359.2, 100.0], ["M9", 359.2, 106.0], ["M9", 359.2, 134.0], ["M9", 359.2, 140.0], ["M9", 359.2, 146.0], ["M9", 359.2, 174.0], ["M9", 359.2, 180.0], ["M9", 359.2, 186.0], ["M9", 359.2, 214.0], ["M9", 359.2, 220.0], ["M9", 359.2, 226.0], ["M9", 359.2, 254.0], ["M9", 359.2, 260.0], ["M9", 359.2, 266.0],
+  ["M9", 399.2, 14.0], ["M9", 399.2, 20.0], ["M9", 399.2, 26.0], ["M9", 399.2, 54.0], ["M9", 399.2, 60.0], ["M9", 399.2, 66.0], ["M9", 399.2, 94.0], ["M9", 399.2, 100.0], ["M9", 399.2, 106.0], ["M9", 399.2, 134.0], ["M9", 399.2, 140.0], ["M9", 399.2, 146.0], ["M9", 399.2, 174.0], ["M9", 399.2, 180.0], ["M9", 399.2, 186.0], ["M9", 399.2, 214.0], ["M9", 399.2, 220.0], ["M9", 399.2, 226.0], ["M9", 399.2, 254.0], ["M9", 399.2, 260.0], ["M9", 399.2, 266.0],
+  ["M9", 439.2, 14.0], ["M9", 439.2, 20.0], ["M9", 439.2, 26.0], ["M9", 439.2, 54.0], ["M9", 439.2, 60.0], ["M9", 439.2, 66.0], ["M9", 439.2, 94.0], ["M9", 439.2, 100.0], ["M9", 439.2, 106.0], ["M9", 439.2, 134.0], ["M9", 439.2, 140.0], ["M9", 439.2, 146.0], ["M9", 439.2, 174.0], ["M9", 439.2, 180.0], ["M9", 439.2, 186.0], ["M9", 439.2, 214.0], ["M9", 439.2, 220.0], ["M9", 439.2, 226.0], ["M9", 439.2, 254.0], ["M9", 439.2, 260.0], ["M9", 439.2, 266.0],
+  ["M9", 479.2, 14.0], ["M9", 479.2, 20.0], ["M9", 479.2, 26.0], ["M9", 479.2, 54.0], ["M9", 479.2, 60.0], ["M9", 479.2, 66.0], ["M9", 479.2, 94.0], ["M9", 479.2, 100.0], ["M9", 479.2, 106.0], ["M9", 479.2, 134.0], ["M9", 479.2, 140.0], ["M9", 479.2, 146.0], ["M9", 479.2, 174.0], ["M9", 479.2, 180.0], ["M9", 479.2, 186.0], ["M9", 479.2, 214.0], ["M9", 479.2, 220.0], ["M9", 479.2, 226.0], ["M9", 479.2, 254.0], ["M9", 479.2, 260.0], ["M9", 479.2, 266.0],
+  ["M9", 519.2, 14.0], ["M9", 519.2, 20.0], ["M9", 519.2, 26.0], ["M9", 519.2, 54.0], ["M9", 519.2, 60.0], ["M9", 519.2, 66.0], ["M9", 519.2, 94.0], ["M9", 519.2, 100.0], ["M9", 519.2, 106.0], ["M9", 519.2, 134.0], ["M9", 519.2, 140.0], ["M9", 519.2, 146.0], ["M9", 519.2, 174.0], ["M9", 519.2, 180.0], ["M9", 519.2, 186.0], ["M9", 519.2, 214.0], ["M9", 519.2, 220.0], ["M9", 519.2, 226.0], ["M9", 519.2, 254.0], ["M9", 519.2, 260.0], ["M9", 519.2, 266.0],
+  ["M9", 559.2, 14.0], ["M9", 559.2, 20.0], ["M9", 559.2, 26.0], ["M9", 559.2, 54.0], ["M9", 559.2, 60.0], ["M9", 559.2, 66.0], ["M9", 559.2, 94.0], ["M9", 559.2, 100.0], ["M9", 559.2, 106.0], ["M9", 559.2, 134.0], ["M9", 559.2, 140.0], ["M9", 559.2, 146.0], ["M9", 559.2, 174.0], ["M9", 559.2, 180.0], ["M9", 559.2, 186.0], ["M9", 559.2, 214.0], ["M9", 559.2, 220.0], ["M9", 559.2, 226.0], ["M9", 559.2, 254.0], ["M9", 559.2, 260.0], ["M9", 559.2, 266.0],
 ]
 sources.VSS = [
-  ["M9", 40.0, 34.0], ["M9", 40.0, 40.0], ["M9", 40.0, 46.0], ["M9", 40.0, 74.0], ["M9", 40.0, 80.0], ["M9", 40.0, 86.0], ["M9", 40.0, 114.0], ["M9", 40.0, 120.0], ["M9", 40.0, 126.0], ["M9", 40.0, 154.0], ["M9", 40.0, 160.0], ["M9", 40.0, 166.0], ["M9", 40.0, 194.0], ["M9", 40.0, 200.0], ["M9", 40.0, 206.0], ["M9", 40.0, 234.0], ["M9", 40.0, 240.0], ["M9", 40.0, 246.0],
-  ["M9", 80.0, 34.0], ["M9", 80.0, 40.0], ["M9", 80.0, 46.0], ["M9", 80.0, 74.0], ["M9", 80.0, 80.0], ["M9", 80.0, 86.0], ["M9", 80.0, 114.0], ["M9", 80.0, 120.0], ["M9", 80.0, 126.0], ["M9", 80.0, 154.0], ["M9", 80.0, 160.0], ["M9", 80.0, 166.0], ["M9", 80.0, 194.0], ["M9", 80.0, 200.0], ["M9", 80.0, 206.0], ["M9", 80.0, 234.0], ["M9", 80.0, 240.0], ["M9", 80.0, 246.0],
-  ["M9", 120.0, 34.0], ["M9", 120.0, 40.0], ["M9", 120.0, 46.0], ["M9", 120.0, 74.0], ["M9", 120.0, 80.0], ["M9", 120.0, 86.0], ["M9", 120.0, 114.0], ["M9", 120.0, 120.0], ["M9", 120.0, 126.0], ["M9", 120.0, 154.0], ["M9", 120.0, 160.0], ["M9", 120.0, 166.0], ["M9", 120.0, 194.0], ["M9", 120.0, 200.0], ["M9", 120.0, 206.0], ["M9", 120.0, 234.0], ["M9", 120.0, 240.0], ["M9", 120.0, 246.0],
-  ["M9", 160.0, 34.0], ["M9", 160.0, 40.0], ["M9", 160.0, 46.0], ["M9", 160.0, 74.0], ["M9", 160.0, 80.0], ["M9", 160.0, 86.0], ["M9", 160.0, 114.0], ["M9", 160.0, 120.0], ["M9", 160.0, 126.0], ["M9", 160.0, 154.0], ["M9", 160.0, 160.0], ["M9", 160.0, 166.0], ["M9", 160.0, 194.0], ["M9", 160.0, 200.0], ["M9", 160.0, 206.0], ["M9", 160.0, 234.0], ["M9", 160.0, 240.0], ["M9", 160.0, 246.0],
-  ["M9", 200.0, 34.0], ["M9", 200.0, 40.0], ["M9", 200.0, 46.0], ["M9", 200.0, 74.0], ["M9", 200.0, 80.0], ["M9", 200.0, 86.0], ["M9", 200.0, 114.0], ["M9", 200.0, 120.0], ["M9", 200.0, 126.0], ["M9", 200.0, 154.0], ["M9", 200.0, 160.0], ["M9", 200.0, 166.0], ["M9", 200.0, 194.0], ["M9", 200.0, 200.0], ["M9", 200.0, 206.0], ["M9", 200.0, 234.0], ["M9", 200.0, 240.0], ["M9", 200.0, 246.0],
-  ["M9", 240.0, 34.0], ["M9", 240.0, 40.0], ["M9", 240.0, 46.0], ["M9", 240.0, 74.0], ["M9", 240.0, 80.0], ["M9", 240.0, 86.0], ["M9", 240.0, 114.0], ["M9", 240.0, 120.0], ["M9", 240.0, 126.0], ["M9", 240.0, 154.0], ["M9", 240.0, 160.0], ["M9", 240.0, 166.0], ["M9", 240.0, 194.0], ["M9", 240.0, 200.0], ["M9", 240.0, 206.0], ["M9", 240.0, 234.0], ["M9", 240.0, 240.0], ["M9", 240.0, 246.0],
-  ["M9", 280.0, 34.0], ["M9", 280.0, 40.0], ["M9", 280.0, 46.0], ["M9", 280.0, 74.0], ["M9", 280.0, 80.0], ["M9", 280.0, 86.0], ["M9", 280.0, 114.0], ["M9", 280.0, 120.0], ["M9", 280.0, 126.0], ["M9", 280.0, 154.0], ["M9", 280.0, 160.0], ["M9", 280.0, 166.0], ["M9", 280.0, 194.0], ["M9", 280.0, 200.0], ["M9", 280.0, 206.0], ["M9", 280.0, 234.0], ["M9", 280.0, 240.0], ["M9", 280.0, 246.0],
-  ["M9", 320.0, 34.0], ["M9", 320.0, 40.0], ["M9", 320.0, 46.0], ["M9", 320.0, 74.0], ["M9", 320.0, 80.0], ["M9", 320.0, 86.0], ["M9", 320.0, 114.0], ["M9", 320.0, 120.0], ["M9", 320.0, 126.0], ["M9", 320.0, 154.0], ["M9", 320.0, 160.0], ["M9", 320.0, 166.0], ["M9", 320.0, 194.0], ["M9", 320.0, 200.0], ["M9", 320.0, 206.0], ["M9", 320.0, 234.0], ["M9", 320.0, 240.0], ["M9", 320.0, 246.0],
-  ["M9", 360.0, 34.0], ["M9", 360.0, 40.0], ["M9", 360.0, 46.0], ["M9", 360.0, 74.0], ["M9", 360.0, 80.0], ["M9", 360.0, 86.0], ["M9", 360.0, 114.0], ["M9", 360.0, 120.0], ["M9", 360.0, 126.0], ["M9", 360.0, 154.0], ["M9", 360.0, 160.0], ["M9", 360.0, 166.0], ["M9", 360.0, 194.0], ["M9", 360.0, 200.0], ["M9", 360.0, 206.0], ["M9", 360.0, 234.0], ["M9", 360.0, 240.0], ["M9", 360.0, 246.0],
-  ["M9", 400.0, 34.0], ["M9", 400.0, 40.0], ["M9", 400.0, 46.0], ["M9", 400.0, 74.0], ["M9", 400.0, 80.0], ["M9", 400.0, 86.0], ["M9", 400.0, 114.0], ["M9", 400.0, 120.0], ["M9", 400.0, 126.0], ["M9", 400.0, 154.0], ["M9", 400.0, 160.0], ["M9", 400.0, 166.0], ["M9", 400.0, 194.0], ["M9", 400.0, 200.0], ["M9", 400.0, 206.0], ["M9", 400.0, 234.0], ["M9", 400.0, 240.0], ["M9", 400.0, 246.0],
-  ["M9", 440.0, 34.0], ["M9", 440.0, 40.0], ["M9", 440.0, 46.0], ["M9", 440.0, 74.0], ["M9", 440.0, 80.0], ["M9", 440.0, 86.0], ["M9", 440.0, 114.0], ["M9", 440.0, 120.0], ["M9", 440.0, 126.0], ["M9", 440.0, 154.0], ["M9", 440.0, 160.0], ["M9", 440.0, 166.0], ["M9", 440.0, 194.0], ["M9", 440.0, 200.0], ["M9", 440.0, 206.0], ["M9", 440.0, 234.0], ["M9", 440.0, 240.0], ["M9", 440.0, 246.0],
-  ["M9", 480.0, 34.0], ["M9", 480.0, 40.0], ["M9", 480.0, 46.0], ["M9", 480.0, 74.0], ["M9", 480.0, 80.0], ["M9", 480.0, 86.0], ["M9", 480.0, 114.0], ["M9", 480.0, 120.0], ["M9", 480.0, 126.0], ["M9", 480.0, 154.0], ["M9", 480.0, 160.0], ["M9", 480.0, 166.0], ["M9", 480.0, 194.0], ["M9", 480.0, 200.0], ["M9", 480.0, 206.0], ["M9", 480.0, 234.0], ["M9", 480.0, 240.0], ["M9", 480.0, 246.0],
-  ["M9", 520.0, 34.0], ["M9", 520.0, 40.0], ["M9", 520.0, 46.0], ["M9", 520.0, 74.0], ["M9", 520.0, 80.0], ["M9", 520.0, 86.0], ["M9", 520.0, 114.0], ["M9", 520.0, 120.0], ["M9", 520.0, 126.0], ["M9", 520.0, 154.0], ["M9", 520.0, 160.0], ["M9", 520.0, 166.0], ["M9", 520.0, 194.0], ["M9", 520.0, 200.0], ["M9", 520.0, 206.0], ["M9", 520.0, 234.0], ["M9", 520.0, 240.0], ["M9", 520.0, 246.0],
+  ["M9", 19.2, 34.0], ["M9", 19.2, 40.0], ["M9", 19.2, 46.0], ["M9", 19.2, 74.0], ["M9", 19.2, 80.0], ["M9", 19.2, 86.0], ["M9", 19.2, 114.0], ["M9", 19.2, 120.0], ["M9", 19.2, 126.0], ["M9", 19.2, 154.0], ["M9", 19.2, 160.0], ["M9", 19.2, 166.0], ["M9", 19.2, 194.0], ["M9", 19.2, 200.0], ["M9", 19.2, 206.0], ["M9", 19.2, 234.0], ["M9", 19.2, 240.0], ["M9", 19.2, 246.0],
+  ["M9", 59.2, 34.0], ["M9", 59.2, 40.0], ["M9", 59.2, 46.0], ["M9", 59.2, 74.0], ["M9", 59.2, 80.0], ["M9", 59.2, 86.0], ["M9", 59.2, 114.0], ["M9", 59.2, 120.0], ["M9", 59.2, 126.0], ["M9", 59.2, 154.0], ["M9", 59.2, 160.0], ["M9", 59.2, 166.0], ["M9", 59.2, 194.0], ["M9", 59.2, 200.0], ["M9", 59.2, 206.0], ["M9", 59.2, 234.0], ["M9", 59.2, 240.0], ["M9", 59.2, 246.0],
+  ["M9", 99.2, 34.0], ["M9", 99.2, 40.0], ["M9", 99.2, 46.0], ["M9", 99.2, 74.0], ["M9", 99.2, 80.0], ["M9", 99.2, 86.0], ["M9", 99.2, 114.0], ["M9", 99.2, 120.0], ["M9", 99.2, 126.0], ["M9", 99.2, 154.0], ["M9", 99.2, 160.0], ["M9", 99.2, 166.0], ["M9", 99.2, 194.0], ["M9", 99.2, 200.0], ["M9", 99.2, 206.0], ["M9", 99.2, 234.0], ["M9", 99.2, 240.0], ["M9", 99.2, 246.0],
+  ["M9", 139.2, 34.0], ["M9", 139.2, 40.0], ["M9", 139.2, 46.0], ["M9", 139.2, 74.0], ["M9", 139.2, 80.0], ["M9", 139.2, 86.0], ["M9", 139.2, 114.0], ["M9", 139.2, 120.0], ["M9", 139.2, 126.0], ["M9", 139.2, 154.0], ["M9", 139.2, 160.0], ["M9", 139.2, 166.0], ["M9", 139.2, 194.0], ["M9", 139.2, 200.0], ["M9", 139.2, 206.0], ["M9", 139.2, 234.0], ["M9", 139.2, 240.0], ["M9", 139.2, 246.0],
+  ["M9", 179.2, 34.0], ["M9", 179.2, 40.0], ["M9", 179.2, 46.0], ["M9", 179.2, 74.0], ["M9", 179.2, 80.0], ["M9", 179.2, 86.0], ["M9", 179.2, 114.0], ["M9", 179.2, 120.0], ["M9", 179.2, 126.0], ["M9", 179.2, 154.0], ["M9", 179.2, 160.0], ["M9", 179.2, 166.0], ["M9", 179.2, 194.0], ["M9", 179.2, 200.0], ["M9", 179.2, 206.0], ["M9", 179.2, 234.0], ["M9", 179.2, 240.0], ["M9", 179.2, 246.0],
+  ["M9", 219.2, 34.0], ["M9", 219.2, 40.0], ["M9", 219.2, 46.0], ["M9", 219.2, 74.0], ["M9", 219.2, 80.0], ["M9", 219.2, 86.0], ["M9", 219.2, 114.0], ["M9", 219.2, 120.0], ["M9", 219.2, 126.0], ["M9", 219.2, 154.0], ["M9", 219.2, 160.0], ["M9", 219.2, 166.0], ["M9", 219.2, 194.0], ["M9", 219.2, 200.0], ["M9", 219.2, 206.0], ["M9", 219.2, 234.0], ["M9", 219.2, 240.0], ["M9", 219.2, 246.0],
+  ["M9", 259.2, 34.0], ["M9", 259.2, 40.0], ["M9", 259.2, 46.0], ["M9", 259.2, 74.0], ["M9", 259.2, 80.0], ["M9", 259.2, 86.0], ["M9", 259.2, 114.0], ["M9", 259.2, 120.0], ["M9", 259.2, 126.0], ["M9", 259.2, 154.0], ["M9", 259.2, 160.0], ["M9", 259.2, 166.0], ["M9", 259.2, 194.0], ["M9", 259.2, 200.0], ["M9", 259.2, 206.0], ["M9", 259.2, 234.0], ["M9", 259.2, 240.0], ["M9", 259.2, 246.0],
+  ["M9", 299.2, 34.0], ["M9", 299.2, 40.0], ["M9", 299.2, 46.0], ["M9", 299.2, 74.0], ["M9", 299.2, 80.0], ["M9", 299.2, 86.0], ["M9", 299.2, 114.0], ["M9", 299.2, 120.0], ["M9", 299.2, 126.0], ["M9", 299.2, 154.0], ["M9", 299.2, 160.0], ["M9", 299.2, 166.0], ["M9", 299.2, 194.0], ["M9", 299.2, 200.0], ["M9", 299.2, 206.0], ["M9", 299.2, 234.0], ["M9", 299.2, 240.0], ["M9", 299.2, 246.0],
+  ["M9", 339.2, 34.0], ["M9", 339.2, 40.0], ["M9", 339.2, 46.0], ["M9", 339.2, 74.0], ["M9", 339.2, 80.0], ["M9", 339.2, 86.0], ["M9", 339.2, 114.0], ["M9", 339.2, 120.0], ["M9", 339.2, 126.0], ["M9", 339.2, 154.0], ["M9", 339.2, 160.0], ["M9", 339.2, 166.0], ["M9", 339.2, 194.0], ["M9", 339.2, 200.0], ["M9", 339.2, 206.0], ["M9", 339.2, 234.0], ["M9", 339.2, 240.0], ["M9", 339.2, 246.0],
+  ["M9", 379.2, 34.0], ["M9", 379.2, 40.0], ["M9", 379.2, 46.0], ["M9", 379.2, 74.0], ["M9", 379.2, 80.0], ["M9", 379.2, 86.0], ["M9", 379.2, 114.0], ["M9", 379.2, 120.0], ["M9", 379.2, 126.0], ["M9", 379.2, 154.0], ["M9", 379.2, 160.0], ["M9", 379.2, 166.0], ["M9", 379.2, 194.0], ["M9", 379.2, 200.0], ["M9", 379.2, 206.0], ["M9", 379.2, 234.0], ["M9", 379.2, 240.0], ["M9", 379.2, 246.0],
+  ["M9", 419.2, 34.0], ["M9", 419.2, 40.0], ["M9", 419.2, 46.0], ["M9", 419.2, 74.0], ["M9", 419.2, 80.0], ["M9", 419.2, 86.0], ["M9", 419.2, 114.0], ["M9", 419.2, 120.0], ["M9", 419.2, 126.0], ["M9", 419.2, 154.0], ["M9", 419.2, 160.0], ["M9", 419.2, 166.0], ["M9", 419.2, 194.0], ["M9", 419.2, 200.0], ["M9", 419.2, 206.0], ["M9", 419.2, 234.0], ["M9", 419.2, 240.0], ["M9", 419.2, 246.0],
+  ["M9", 459.2, 34.0], ["M9", 459.2, 40.0], ["M9", 459.2, 46.0], ["M9", 459.2, 74.0], ["M9", 459.2, 80.0], ["M9", 459.2, 86.0], ["M9", 459.2, 114.0], ["M9", 459.2, 120.0], ["M9", 459.2, 126.0], ["M9", 459.2, 154.0], ["M9", 459.2, 160.0], ["M9", 459.2, 166.0], ["M9", 459.2, 194.0], ["M9", 459.2, 200.0], ["M9", 459.2, 206.0], ["M9", 459.2, 234.0], ["M9", 459.2, 240.0], ["M9", 459.2, 246.0],
+  ["M9", 499.2, 34.0], ["M9", 499.2, 40.0], ["M9", 499.2, 46.0], ["M9", 499.2, 74.0], ["M9", 499.2, 80.0], ["M9", 499.2, 86.0], ["M9", 499.2, 114.0], ["M9", 499.2, 120.0], ["M9", 499.2, 126.0], ["M9", 499.2, 154.0], ["M9", 499.2, 160.0], ["M9", 499.2, 166.0], ["M9", 499.2, 194.0], ["M9", 499.2, 200.0], ["M9", 499.2, 206.0], ["M9", 499.2, 234.0], ["M9", 499.2, 240.0], ["M9", 499.2, 246.0],
+  ["M9", 539.2, 34.0], ["M9", 539.2, 40.0], ["M9", 539.2, 46.0], ["M9", 539.2, 74.0], ["M9", 539.2, 80.0], ["M9", 539.2, 86.0], ["M9", 539.2, 114.0], ["M9", 539.2, 120.0], ["M9", 539.2, 126.0], ["M9", 539.2, 154.0], ["M9", 539.2, 160.0], ["M9", 539.2, 166.0], ["M9", 539.2, 194.0], ["M9", 539.2, 200.0], ["M9", 539.2, 206.0], ["M9", 539.2, 234.0], ["M9", 539.2, 240.0], ["M9", 539.2, 246.0],
+  ["M9", 579.2, 34.0], ["M9", 579.2, 40.0], ["M9", 579.2, 46.0], ["M9", 579.2, 74.0], ["M9", 579.2, 80.0], ["M9", 579.2, 86.0], ["M9", 579.2, 114.0], ["M9", 579.2, 120.0], ["M9", 579.2, 126.0], ["M9", 579.2, 154.0], ["M9", 579.2, 160.0], ["M9", 579.2, 166.0], ["M9", 579.2, 194.0], ["M9", 579.2, 200.0], ["M9", 579.2, 206.0], ["M9", 579.2, 234.0], ["M9", 579.2, 240.0], ["M9", 579.2, 246.0],
 ]
