@@ -25,8 +25,15 @@ Lines of the report::
 The slack misses sit where the flat timing found them: the RwD data from the snoop engine's wb_ pins into the top's
 writeback register, whose pins drive long wires at 0.72 ns of slew, and the ``hrsp_`` outputs. The shorts are the
 router's, at the east end of the strip. The power sources of this run stood on the edges of the M9 straps and on the
-other rail's straps, and the configuration now puts them on the straps' centres; a rerun of power and IR alone was
-started on the same layout (``build/signoff/top_ir``).
+other rail's straps, and the configuration now puts them on the straps' centres; the rerun of power and IR alone on the same
+layout (``--only power,ir``) reads::
+
+   FAIL  ir  0 of 2 items passed
+         fail drop/VDD: 3.0974 % (at most 2), 21.7 mV at u_bank2 (314.496, 186.954)
+         fail drop/VSS: 3.8649 % (at most 2), 27.1 mV at u_bank1 (192.672, 186.57)
+
+The worst drop lies at the banks' north ends, farthest along the M7 straps from the bumps' points. The limit allows
+any pitch up to 40 um, so closer bumps and more points a pad are the next step.
 
 The remaining checks (DRC, routing, clocks, constraints, levels, gate-level simulation) had not finished when this
 record was written; their lines are in ``build/signoff/ilex_dir`` and ``runs/signoff.csv`` holds the figures once the
