@@ -362,3 +362,5 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
 Records of this round: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``. The top's
 whole sign-off run is recorded in ``ilex_dir_signoff_1``.
+
+``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
