@@ -4,7 +4,7 @@ Flat timing across the routed levels
 ``make flat-timing clock-check cell-check`` with the bank and snoop engine taken from their routed databases and
 extracted SPEF (``ilex_bank_route_3``, ``ilex_snoop_route_2``) and the top from its routed database of
 ``ilex_dir_route_7``, whose parasitics are estimated from placement because its final report stopped. Each bank copy
-reads the bank's SPEF by its instance path. One laypnr session per mode and corner.
+reads the bank's SPEF by its instance path. One timing session per mode and corner.
 
 .. list-table::
    :header-rows: 1
