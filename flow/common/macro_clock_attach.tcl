@@ -144,3 +144,98 @@ proc balance_macro_clocks {band rounds} {
     puts "[get_full_name $pin] arrives at [format %.1f [get_property $pin arrival_max_rise]] ps"
   }
 }
+
+# WINDOW BELOW THE LATEST REGISTER (ILEX_MACRO_CLOCKS = skew_window)
+# A second way, for trial runs: the pins aim at a window that opens the skew limit less a margin before the
+# latest register clock pin, as early as the skew limit lets them be. A copy that comes after the window moves
+# up one level; a pin that comes before it gets one more buffer of its driver's master in series. In the
+# bank it met the skew limit (54 ps routed) but its SRAM read paths into the tracker's clock gates missed
+# setup by 15.5 ps, so the flow keeps the earliest pin as its target (run bank_macro_window).
+proc register_clock_arrivals {} {
+  set macro_pins {}
+  foreach entry $::macro_clock_pins {
+    set iterm [lindex $entry 0]
+    dict set macro_pins [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] 1
+  }
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $macro_pins [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lappend arrivals $arrival
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 804 "No register clock pin with an arrival."
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
+}
+
+proc balance_macro_clocks_window {skew_limit margin width rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [register_clock_arrivals] earliest mean latest
+    set low [expr {$latest - $skew_limit + $margin}]
+    set high [expr {$low + $width}]
+    puts "Round $round: registers' clock arrivals [format %.1f $earliest] to [format %.1f $latest] ps, macro window [format %.1f $low] to [format %.1f $high] ps"
+    set moved 0
+    foreach entry $::macro_clock_pins {
+      set iterm [lindex $entry 0]
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set arrival [get_property $pin arrival_max_rise]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set copy ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set copy [$other getInst]
+        }
+      }
+      if {$arrival > $high} {
+        set feed [[$copy findITerm A] getNet]
+        set parent ""
+        foreach other [$feed getITerms] {
+          if {[$other isOutputSignal]} {
+            set parent [$other getInst]
+          }
+        }
+        if {$parent eq "" || [$parent findITerm A] eq "NULL" || [[$parent findITerm A] getNet] eq "NULL"} continue
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect [[$parent findITerm A] getNet]
+        puts "Round $round: $name at [format %.1f $arrival] ps, moved up past [$parent getName]"
+        incr moved
+      } elseif {$arrival < $low} {
+        set delay [odb::dbInst_create $block [$copy getMaster] macro_clock_delay_$added]
+        set net [odb::dbNet_create $block macro_clock_delay_net_$added]
+        $net setSigType CLOCK
+        set old_net [$iterm getNet]
+        [$delay findITerm A] connect $old_net
+        [$delay findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        set box [$copy getBBox]
+        $delay setLocation [$box xMin] [expr {[$box yMin] + ($added % 2 ? 1 : -1) * [$box getDY]}]
+        $delay setPlacementStatus PLACED
+        puts "Round $round: $name at [format %.1f $arrival] ps, one more buffer ([$delay getName])"
+        incr added
+        incr moved
+      }
+    }
+    if {$moved == 0} break
+  }
+  global_connect
+  estimate_parasitics -placement
+  lassign [register_clock_arrivals] earliest mean latest
+  puts "Registers' clock arrivals [format %.1f $earliest] to [format %.1f $latest] ps, mean [format %.1f $mean] ps"
+  foreach entry $::macro_clock_pins {
+    set iterm [lindex $entry 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    puts "[get_full_name $pin] arrives at [format %.1f $arrival] ps ([format %+.1f [expr {$arrival - $latest}]] from the latest register)"
+  }
+}

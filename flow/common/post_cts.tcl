@@ -5,7 +5,11 @@ source [file dirname [file normalize [info script]]]/macro_clock_attach.tcl
 # at the registers. The flow has unset SDC_FILE by this step, so the path comes as LEVEL_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
-balance_macro_clocks 25 3
+if {[info exists ::env(ILEX_MACRO_CLOCKS)] && $::env(ILEX_MACRO_CLOCKS) eq "skew_window"} {
+  balance_macro_clocks_window 60 3 22 8
+} else {
+  balance_macro_clocks 25 3
+}
 
 # TIMING REPAIR
 repair_timing_helper -setup
