@@ -54,7 +54,8 @@ export PDN_TCL = $(ILEX_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(ILEX_FLOW)/strip.tcl
-export POST_GLOBAL_PLACE_TCL = $(ILEX_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ILEX_FLOW)/post_global_place.tcl
+export POST_RESIZE_TCL = $(ILEX_FLOW)/post_resize.tcl
 
 # CLOCK TREE AND REPAIR
 # The partitions' clock pins carry their own insertion delay in their views, and the tree is balanced to it,
@@ -68,5 +69,6 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(ILEX_FLOW)/pre_global_route.tcl
 
 include $(ILEX_ROOT)/flow/common/route.mk

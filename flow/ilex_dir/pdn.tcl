@@ -12,10 +12,16 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 
 # TOP STRAPS
 # M7 crosses the partitions and picks up their M6 supply pins. M9 lies under the bump columns, VDD at
-# 20 um plus multiples of 40 um and VSS halfway between, so each bump lands on a strap of its rail.
+# 39.2 um plus multiples of 40 um and VSS halfway between, three straps of a rail under each column (its
+# centre and 6 um to either side), so that each 16 um pad stands on three straps of its rail. M9 is thin and
+# its widest legal strap is 2 um; with one 1.6 um strap a column the top dropped 3.10% on VDD and 3.86% on VSS.
+# M8 carries a pair every 10 um, twice the first grid's.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 19.2
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.0
+foreach shift {-6.0 0.0 6.0} {
+  add_pdn_stripe -grid top -layer M9 -width 1.9 -pitch 40.0 -offset [expr {39.2 + $shift}] -nets {VDD}
+  add_pdn_stripe -grid top -layer M9 -width 1.9 -pitch 40.0 -offset [expr {19.2 + $shift}] -nets {VSS}
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -21,6 +21,8 @@ repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*xp67*]
+source $::env(ILEX_FLOW)/host_cells.tcl
+adopt_host_cells
 detailed_placement
 estimate_parasitics -placement
 report_tns

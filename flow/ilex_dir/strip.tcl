@@ -54,6 +54,9 @@ foreach inst [$block getInsts] {
 }
 puts "Host port registers kept at the east end: $host_registers"
 
+source $::env(ILEX_FLOW)/host_cells.tcl
+adopt_host_cells
+
 # The per-bank read queues hang between the port registers and the strip, and pulled against the region's
 # west side they stood in a wall at full density, where the detailed router left 1,227 violations. Padding
 # spreads them out. Widening the region to take them in put it under the snoop engine's pins and overflowed
