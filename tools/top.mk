@@ -21,8 +21,10 @@ ORFS_BASE_ilex_dir = cd $(BUILD_ilex_dir) && nice make --no-print-directory -f $
 	LEVEL_FUNC_SDC=$(ILEX_ROOT)/constraints/ilex_dir.func.sdc \
 	-o $(RESULTS_ilex_dir)/1_2_yosys.v -o $(RESULTS_ilex_dir)/1_2_yosys.sdc
 ORFS_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(THREADS_ilex_dir)
-# No repair on the routed top: on crowded wires every round of it was undone, at five minutes or more a round.
-ORFS_ROUTE_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(ROUTE_THREADS_ilex_dir)
+# The routed top gets the same repair on extracted parasitics as the partitions (tools/hooks/route_repair.tcl).
+# On the crowded routes of the first floorplans every round of it was undone; with the host port's logic in its
+# region the top routes clean in under two minutes, and the repair is back.
+ORFS_ROUTE_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(ROUTE_THREADS_ilex_dir) $(ROUTE_HOOKS)
 
 .PHONY: synth-ilex_dir place-ilex_dir early-ilex_dir floorplan-check-ilex_dir grt-ilex_dir route-ilex_dir final-ilex_dir
 synth-ilex_dir: $(BUILD_ilex_dir)/synth.v
