@@ -27,8 +27,11 @@ foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 
 }
 
 # HOST PORT REGISTERS AT THE EAST END OF THE STRIP
-# The hreq_ and hrsp_ registers are kept within 45 um of the east edge, below the row. Left free, the placer
-# drew the request port flops 270 um west toward the banks, and the 620 ps budgets then went on buffers.
+# The hreq_ registers and the window check are kept within 45 um of the east edge, below the row. Left free,
+# the placer drew the request port flops 270 um west toward the banks, and the 620 ps budgets then went on
+# buffers. The hrsp_ port registers stay free: kept in the region as well, they stood 200 um from the DRS FIFO
+# that feeds them through its read multiplexer in one cycle, and the routed top missed setup by 124.3 ps on
+# those paths; free, the placer sets them between the FIFO and the pins, and the top met setup (+3.9 ps).
 set dbu [$block getDbUnitsPerMicron]
 set row_bottom [$die yMax]
 foreach inst [$block getInsts] {
@@ -44,8 +47,7 @@ set host_registers 0
 set queue_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {u_host_port.u_port.*} $name] || [string match {u_host_port.check_*} $name] ||
-      [string match {u_drs_path.u_rsp_port.*} $name]} {
+  if {[string match {u_host_port.u_port.*} $name] || [string match {u_host_port.check_*} $name]} {
     $host_group addInst $inst
     incr host_registers
   } elseif {[string match {u_host_port.g_bank*.u_queue.*} $name]} {
