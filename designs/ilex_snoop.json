@@ -72,7 +72,18 @@
     "seconds": 40,
     "instance": "dut.u_snoop",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bisnp_latency",
+      "+test=conflicts",
+      "+test=full_set",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=apb_reset_window",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=backpressure",
+      "+test=apb_regs",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

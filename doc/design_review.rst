@@ -96,8 +96,9 @@ and, where it concerns the directory's behaviour, into the reference model.
      - high
      - The strip is about 60 um tall under a single row of banks, with the snoop engine at the row's east end.
      - global and detailed route of the top with its congestion map
-     - the strip routes with 0 violations once the host port's queues are spread (run ``ilex_dir_route_4``), but the
-       last top build left router violations at the strip's east end (``runs/routing_first.rst``)
+     - the top at the frozen RTL routes with 0 violations and a global-route overflow of 122, once the host port's
+       logic and buffers stand in its region and the ``hrsp_`` registers are free (run ``ilex_dir_route_9``); layouts
+       that crowded the strip's upper half under the last bank did not route (the trials in that record)
    * - B2
      - SRAM output, compare, decision, an 8:1 mux across the bank and the write-data fan-out came to 1,067 ps, and
        arbitration with the match to about 950 ps before skew.
