@@ -1,17 +1,19 @@
 name,figure,value
+ilex_bank,bench_bisnp_miss_latency_cycles,9
 ilex_bank,bench_ops_per_cycle,1.927
-ilex_bank,cell_area_um2,9074.49
-ilex_bank,core_area_um2,22309.5
-ilex_bank,die_area_um2,22991.1
+ilex_bank,cell_area_um2,9166.52
+ilex_bank,core_area_um2,22221.3
+ilex_bank,die_area_um2,22902
 ilex_bank,excepted_endpoints,0
 ilex_bank,exceptions,2
-ilex_bank,hold_slack_ns,0.011241
+ilex_bank,hold_slack_ns,0.010859
 ilex_bank,period_ns,0.952
-ilex_bank,power_mw,73.2556
-ilex_bank,setup_slack_ns,0.042505
-ilex_bank,synth_cells,46684
-ilex_bank,timed_endpoints,46684
-ilex_bank,wire_length_um,505304
+ilex_bank,power_mw,73.2474
+ilex_bank,setup_slack_ns,0.033579
+ilex_bank,synth_cells,46490
+ilex_bank,timed_endpoints,46484
+ilex_bank,wire_length_um,511761
+ilex_snoop,bench_bisnp_miss_latency_cycles,9
 ilex_snoop,bench_ops_per_cycle,1.927
 ilex_snoop,cell_area_um2,6048.45
 ilex_snoop,core_area_um2,13138.8
