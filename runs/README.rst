@@ -358,9 +358,39 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 6,048 um2
+   * - ``ilex_dir_route_9``
+     - top
+     - final, extracted, routed repair
+     - +3.9 (global route -77.4)
+     - 0
+     - +10.2
+     - 122
+     - 0 router violations
+     - 13,507 um2 cells
+   * - ``ilex_bank_signoff_3``
+     - bank
+     - whole sign-off, 26 passed, mutants open
+     - 33.6
+     -
+     - 10.9
+     -
+     - pass
+     - 9,167 um2
+   * - ``ilex_snoop_signoff_3``
+     - snoop
+     - whole sign-off, SIGNOFF PASS
+     - 26.5
+     -
+     - 11.8
+     -
+     - pass
+     - 6,049 um2
 
-Records of this round: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
-``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``. The top's
-whole sign-off run is recorded in ``ilex_dir_signoff_1``.
+Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
+``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
+first whole sign-off run in ``ilex_dir_signoff_1``, all at 86 tracker entries. At the frozen RTL:
+``ilex_dir_route_9`` (with the top's trials that led to it), ``signoff_frozen`` (``ilex_bank_signoff_3``,
+``ilex_snoop_signoff_3``), ``flat_timing_route_9``, ``own_checks_route_9``, ``bank_macro_window`` and the top's
+whole sign-off in ``ilex_dir_signoff_2``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
