@@ -106,30 +106,32 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Each way forms its write word beside its SRAM so only enables cross the bank, and the match vectors are
        registered a cycle ahead with a one-entry compare for the newest allocation.
      - timing of the routed bank at SS and FF on extracted parasitics
-     - setup +42.5 ps, hold +11.2 ps, every mode and corner (run ``ilex_bank_signoff_2``)
+     - setup +33.6 ps, hold +10.9 ps, every mode and corner at the frozen RTL (run ``ilex_bank_signoff_3``)
    * - B3
      - The bank's port band was at most 20 um, the register file is 33.6 um tall, and the tracker needs about 3,100 um2.
      - medium
      - The bank is two columns of four ways, about 100 x 206 um, with the tracker and register file in the south band.
      - bank floorplan, routing and the floorplan check
-     - 111.456 x 206.28 um at 61.86% starting utilization, routed with 0 violations (run ``ilex_bank_route_3``)
+     - 111.024 x 206.28 um at 61.98% starting utilization, routed with 0 violations, sign-off's routing, DRC and LVS
+       pass (runs ``own_checks_route_9``, ``ilex_bank_signoff_3``)
    * - B4
      - The top's 2% share of the IR drop could not feed the banks' 2.2 W/mm2 from bumps 50 um apart (3.7%).
      - medium
      - Bumps at most 40 um apart per rail (40 um, on the M9 straps that alternate VDD and VSS every 20 um), modelled
        as sources on the M9 strap under each pad.
      - IR-drop analysis of the top with those sources
-     - not run: the top has no final database yet; the partitions' own 1% passes (runs ``ilex_bank_signoff_2``,
-       ``ilex_snoop_signoff_2``)
+     - top 2.16% on VDD and 2.31% on VSS against 2%, missed, with bumps 40 um apart and three M9 straps under each
+       bump column; the worst nodes stand where the analysis draws each bank's current, on its centre column; the
+       partitions' own 1% passes at 0.46% and 0.39% (runs ``ilex_dir_signoff_2``, ``ilex_bank_signoff_3``,
+       ``ilex_snoop_signoff_3``)
    * - B5
      - The snoop table alone has about 5,900 flops against 4 chains of 1,500, and the top has at least 5,500.
      - low
      - Chain counts set from the synthesis: eight a bank, seven in the snoop engine, fifteen on ``clk`` and one on
        ``pclk`` in the top, 55 at the top pins.
      - scan shift simulation through every chain
-     - bank 8 chains (longest 1,382) and snoop engine 7 (longest 1,406) shift clean on their routed databases; the
-       top's 16 own chains are stitched at 1,361 to 1,362 flops, and its shift simulation was not run on a routed top
-       (``runs/routing_first.rst``)
+     - all 55 chains of the routed top, traced pin to pin, shift clean (longest 1,406); bank 8 chains (longest 1,376)
+       and snoop engine 7 (longest 1,406) on their own routed databases (run ``own_checks_route_9``)
    * - R1
      - A read's DRS arrives before its Cmp, the ``hrsp_`` handshake retires the entry, and a new read reuses the tag.
        The late Cmp completes the new read, which then holds a BISnp for its ``hrsp_`` while the device holds that read
