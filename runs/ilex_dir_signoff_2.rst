@@ -15,7 +15,8 @@ Lines of the report:
    * - Check
      - Result
    * - slack
-     - all 36 items pass, setup and hold in ``func`` and ``shift`` at SS, TT and FF (the 37th item is the stale row)
+     - all 36 items pass, setup and hold in ``func`` and ``shift`` at SS, TT and FF (the 37th item is the stale row);
+       setup +10.2 ps, hold +9.8 ps
    * - routing, lvs
      - every item passes (the failing item of each is its stale row); no router marker, no open or short in the trace
    * - electrical
@@ -29,9 +30,25 @@ Lines of the report:
    * - lock, size, structure, equiv, placement, crossings, design, grid, bench, rtl, parasitics, corners, macros,
        coverage, exceptions, constrained, clocks, sdc, gatesim
      - pass
-   * - drc, mutants, levels
-     - not finished when this record was written (the DRC had read 200 of its 354 windows); their lines are in
-       ``build/signoff/ilex_dir`` once the run ends
+   * - drc
+     - pass, on 354 of the die's 1,770 windows (the deck's own draw), in 7,328 s
+   * - mutants
+     - pass
+   * - levels
+     - open: the bank's run says OPEN (its mutants); the snoop engine's says PASS
+   * - goals
+     - open: ``bench_ops_per_cycle`` 1.927 against 1.95
+
+Verdict::
+
+   SIGNOFF FAIL ilex_dir (not signed off): 22 passed; failed: routing, lvs, slack; open: ir, electrical, levels,
+     goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+   figures: power_mw=328.55 setup_slack_ns=0.010155 hold_slack_ns=0.009841 cell_area_um2=13507
+     wire_length_um=1.54e+06 timed_endpoints=89052
+
+With the three stale rows gone from the pending list, the same items leave the top OPEN on ir, electrical, levels
+and goals.
 
 The IR drop's worst nodes and its largest branch currents (up to 5.3 mA on M8) sit on each bank's centre column,
 where the analysis draws the partition's whole current from its M6 supply stripes. The slew misses all sit on the
