@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(COMMON_DIR)/port_cells.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # CLOCK TREE
