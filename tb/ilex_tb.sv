@@ -1324,7 +1324,163 @@ module ilex_tb;
     stall_expected = 0;
     drain("R3 every entry", 6000);
 
+    late_conflict_every_entry(depth);
+    held_response_every_entry(depth);
+    second_read_every_entry(depth);
     flush_and_idle("conflicts");
+  endtask
+
+  // EVERY TRACKER ENTRY
+  // Each phase below holds one read in every tracker entry of every bank, so that each entry meets the case once.
+  function automatic int index_of(logic [LINE_ADDR_W-1:0] addr, longint since);
+    foreach (memrd_log[i]) begin
+      if (memrd_log[i].addr == addr && memrd_log[i].cycle >= since) return memrd_log[i].tag % (1 << INDEX_W);
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_memrds(int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (memrd_log.size() < count && cycle - start < limit) @(posedge clk);
+    if (memrd_log.size() != count) begin
+      fail(what, $sformatf("%0d MemRds after %0d cycles, expected %0d", memrd_log.size(), cycle - start, count));
+    end
+  endtask
+
+  // O1 late conflict in every entry. Each read's Cmp is queued only by its BIConflict, so every BISnp parks, and
+  // a second BISnp of the line must queue behind the parked one.
+  task automatic late_conflict_every_entry(int depth);
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 response_at;
+    longint                 birsp_at;
+    int                     conflicts;
+    clear_logs();
+    stall_expected = 1;
+    start          = cycle;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 40 + bank);
+        line_serve_delay[addr] = 0;
+        line_cmp_delay[addr]   = 5000;
+        line_drs_delay[addr]   = 300;
+        line_ack_first[addr]   = 0;
+        read_line((i + bank) % GROUPS, HREQ_RDOWN, addr);
+      end
+    end
+    wait_memrds(BANKS * depth, 2000, "O1 every entry");
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 40 + bank);
+        send_bisnp(BISNP_DATA, addr, BIRSP_S);
+        send_bisnp(BISNP_INV, addr, BIRSP_I);
+      end
+    end
+    drain("O1 every entry", 12000);
+    stall_expected = 0;
+
+    conflicts = 0;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 40 + bank);
+        if (find_log(LOG_CONFLICT, addr, start) >= 0) conflicts++;
+        response_at = find_log(LOG_HRSP, addr, start);
+        birsp_at    = find_log(LOG_BIRSP, addr, start);
+        if (response_at < 0 || birsp_at < response_at || !snoop_targets(addr, response_at, birsp_at)[(i + bank) % GROUPS]) begin
+          fail("O1 every entry", $sformatf("BISnpData of %h in tracker entry %0d of bank %0d, ordered after the read, did not wait for its response and snoop group %0d",
+                                           addr, index_of(addr, start), bank, (i + bank) % GROUPS));
+        end
+        line_serve_delay.delete(addr);
+        line_cmp_delay.delete(addr);
+        line_drs_delay.delete(addr);
+        line_ack_first.delete(addr);
+      end
+    end
+    if (conflicts != BANKS * depth) begin
+      fail("O1 every entry", $sformatf("%0d BIConflicts for %0d parked BISnps", conflicts, BANKS * depth));
+    end
+  endtask
+
+  // O2 in every entry: every read has its Cmp and waits at hrsp_, and a BISnp of each line waits for that response.
+  task automatic held_response_every_entry(int depth);
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 response_at;
+    longint                 birsp_at;
+    clear_logs();
+    stall_expected = 1;
+    hrsp_hold      = 1;
+    start          = cycle;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 44 + bank);
+        line_cmp_delay[addr] = 2;
+        line_drs_delay[addr] = 2;
+        read_line((i + 2 * bank) % GROUPS, HREQ_RDOWN, addr);
+      end
+    end
+    wait_memrds(BANKS * depth, 2000, "O2 every entry");
+    wait_cycles(100);
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) send_bisnp(BISNP_INV, line_at(bank, i, 44 + bank), BIRSP_I);
+    end
+    while (bisnp_requests.size() > 0 && cycle - start < 4000) @(posedge clk);
+    wait_cycles(100);
+    if (conflict_log.size() != 0) fail("O2 every entry", $sformatf("%0d BIConflicts for reads whose Cmp had arrived", conflict_log.size()));
+    hrsp_hold = 0;
+    drain("O2 every entry", 6000);
+    stall_expected = 0;
+
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr        = line_at(bank, i, 44 + bank);
+        response_at = find_log(LOG_HRSP, addr, start);
+        birsp_at    = find_log(LOG_BIRSP, addr, start);
+        if (response_at < 0 || birsp_at < response_at || snoop_targets(addr, start, response_at - 1) != 0) begin
+          fail("O2 every entry", $sformatf("BISnpInv of %h in tracker entry %0d of bank %0d answered or snooped before the read's response",
+                                           addr, index_of(addr, start), bank));
+        end
+        line_cmp_delay.delete(addr);
+        line_drs_delay.delete(addr);
+      end
+    end
+  endtask
+
+  // A second read of a line must wait for the first, whichever entry the first holds. The entries below the
+  // tested range are held by reads with no second read, so the first reads fill each range in turn, down to ranges
+  // of five entries.
+  task automatic second_read_every_entry(int depth);
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    int                     low;
+    int                     count;
+    low   = 0;
+    count = depth / 2;
+    while (count >= 5) begin
+      clear_logs();
+      device_hold    = 1;
+      stall_expected = 1;
+      start          = cycle;
+      for (int i = 0; i < low + count; i++) begin
+        for (int bank = 0; bank < BANKS; bank++) read_line((i + bank) % GROUPS, HREQ_RDSHARED, line_at(bank, i, 48 + bank));
+      end
+      wait_memrds(BANKS * (low + count), 2000, "second read");
+      for (int i = low; i < low + count; i++) begin
+        for (int bank = 0; bank < BANKS; bank++) read_line((i + bank + 7) % GROUPS, HREQ_RDSHARED, line_at(bank, i, 48 + bank));
+      end
+      while (read_requests.size() > 0 && cycle - start < 4000) @(posedge clk);
+      wait_cycles(60);
+      if (memrd_log.size() != BANKS * (low + count)) begin
+        fail("second read", $sformatf("%0d MemRds with the first read of every line held, expected %0d", memrd_log.size(),
+                                      BANKS * (low + count)));
+      end
+      device_hold    = 0;
+      stall_expected = 0;
+      drain("second read", 4000);
+      low   = low + count;
+      count = (depth - low) / 2;
+    end
   endtask
 
   // TRACKER FULL IN EVERY BANK
@@ -1835,6 +1991,7 @@ module ilex_tb;
     wait_ports_open();
     read_status(status);
     if (!status[1] || status[3]) fail("L2 idle clear", $sformatf("STATUS %h after the core reset", status));
+
     wait_cycles(300);
     write_register(REG_CTRL, 1);
     wait_cycles(1500);
