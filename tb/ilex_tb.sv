@@ -1916,6 +1916,35 @@ module ilex_tb;
                                          snoop_targets(line_at(0, 91, 40), start, recall_at)));
       end
     end
+
+    // A fill and a hit update in each way of bank 0, each decided in the cycle after a corrected error elsewhere in
+    // the set. Misses take the lowest invalid way in this design, so the new line goes to way n of set 200 + n.
+    for (int way = 0; way < WAYS; way++) begin
+      logic [LINE_ADDR_W-1:0] fresh;
+      set = 200 + way;
+      for (int i = 0; i < way; i++) read_line(i, HREQ_RDSHARED, line_at(0, set, 60 + i));
+      drain("L1 write data");
+      fresh = line_at(0, set, 60 + way);
+      write_register(REG_INJECT, (32'((way + 1) % WAYS) << 2) | (32'(set) << 5));
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+      read_line(20, HREQ_RDSHARED, fresh);
+      drain("L1 write data");
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+      read_line(21, HREQ_RDSHARED, fresh);
+      drain("L1 write data");
+      start = cycle;
+      send_bisnp(BISNP_INV, fresh, BIRSP_I);
+      wait_log(LOG_BIRSP, fresh, start, 500, "L1 write data", at);
+      if ((snoop_targets(fresh, start, at) & 24'h30_0000) != 24'h30_0000) begin
+        fail("L1 write data", $sformatf("BISnpInv of a line filled and then read again over corrected errors in set %0d snooped %h, expected groups 20 and 21",
+                                        set, snoop_targets(fresh, start, at)));
+      end
+      drain("L1 write data");
+    end
     flush_and_idle("ECC");
   endtask
 
