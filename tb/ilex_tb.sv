@@ -1570,6 +1570,45 @@ module ilex_tb;
     quiet_device();
   endtask
 
+  // FLUSH AGAINST A SNOOP JOB
+  // Set 0 of bank 0 is full, and a snoop job keeps the line read last transient while the walk starts at that set.
+  // Misses take the lowest invalid way in this design, so that line sits in way 7.
+  task automatic flush_transient_way();
+    logic [LINE_ADDR_W-1:0] ways [WAYS];
+    logic [31:0]            status;
+    int                     polls;
+    for (int way = 0; way < WAYS; way++) begin
+      ways[way] = line_at(0, 0, 1 + way);
+      read_line(way, way == WAYS - 1 ? HREQ_RDOWN : HREQ_RDSHARED, ways[way]);
+      drain("flush fill");
+    end
+    write_register(REG_CTRL, 0);
+    snp_req_hold   = 1;
+    stall_expected = 1;
+    send_bisnp(BISNP_DATA, ways[WAYS - 1], BIRSP_S);
+    wait_cycles(40);
+    write_register(REG_CMD, 32'h1);
+    wait_cycles(800);
+    read_status(status);
+    if (!status[2]) fail("flush", $sformatf("STATUS %h: the flush ended while a snoop job held a way of set 0", status));
+    snp_req_hold   = 0;
+    stall_expected = 0;
+    drain("flush against a snoop job");
+    polls = 0;
+    do begin
+      wait_cycles(20);
+      read_status(status);
+      polls++;
+    end while ((status[2] || !status[0]) && polls < 100);
+    if (status[2] || !status[0]) fail("flush", $sformatf("STATUS %h after the flush with a snoop job, idle bit not set", status));
+    foreach (ways[way]) begin
+      if (line_held(ways[way])) begin
+        fail("flush", $sformatf("line %h still held by group %0d after the flush", ways[way], first_holder(ways[way])));
+      end
+    end
+    write_register(REG_CTRL, 1);
+  endtask
+
   // TEST: FULL SETS AND EVICTIONS (O3, O4)
   task automatic test_full_set();
     int                     depth;
@@ -1582,6 +1621,7 @@ module ilex_tb;
     startup(16, 6);
     configure(window_base, window_limit, 1);
     quiet_device();
+    flush_transient_way();
     for (int i = 0; i < 10; i++) ways[i] = line_at(1, 40, 1 + i);
 
     // fill the set
