@@ -2056,16 +2056,62 @@ module ilex_tb;
     // idle bit clear: reads and BISnps in flight are lost with the record of held lines
     read_status(status);
     if (status[0]) fail("L2 idle clear", "STATUS shows idle with traffic in flight");
+    held.delete();
+    foreach (lines[line]) begin
+      if (line_held(line) && held.size() < 16) held.push_back(line);
+    end
     core_reset(CORE_RESET_MIN + pick(8));
     wait_ports_open();
     read_status(status);
     if (!status[1] || status[3]) fail("L2 idle clear", $sformatf("STATUS %h after the core reset", status));
 
+    // The directory clear leaves every line not present, so a BISnp of a line held before the reset snoops nobody.
+    auto_bisnps = 0;
+    foreach (held[i]) begin
+      start = cycle;
+      send_bisnp(BISNP_INV, held[i], BIRSP_I);
+      wait_log(LOG_BIRSP, held[i], start, 500, "L2 directory clear", at);
+      if (snoop_targets(held[i], start, at) != 0) begin
+        fail("L2 directory clear", $sformatf("BISnpInv of %h, held before the core reset, snooped %h after the directory clear",
+                                             held[i], snoop_targets(held[i], start, at)));
+      end
+    end
+    if (held.size() == 0) fail("L2 directory clear", "no line was held at the core reset");
+    auto_bisnps = 1;
     wait_cycles(300);
     write_register(REG_CTRL, 1);
     wait_cycles(1500);
     drain("after the core reset");
+    reset_during_replays();
     flush_and_idle("core reset");
+  endtask
+
+  // Seven BISnps of one line wait in the bank's wait table behind a snoop job, and the core reset comes while they
+  // replay. No BIRsp may follow for a BISnp that the reset dropped.
+  task automatic reset_during_replays();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    for (int offset = 0; offset < 12; offset += 4) begin
+      addr = line_at(0, 30 + offset, 50);
+      read_line(2, HREQ_RDOWN, addr);
+      drain("reset during replays");
+      snp_req_hold   = 1;
+      stall_expected = 1;
+      start          = cycle;
+      send_bisnp(BISNP_DATA, addr, BIRSP_S);
+      wait_cycles(20);
+      for (int k = 0; k < 7; k++) send_bisnp(BISNP_CUR, addr, BIRSP_S);
+      wait_cycles(60);
+      snp_req_hold = 0;
+      wait_log(LOG_BIRSP, addr, start, 500, "reset during replays", at);
+      wait_cycles(offset);
+      core_reset(CORE_RESET_MIN);
+      stall_expected = 0;
+      wait_ports_open();
+      write_register(REG_CTRL, 1);
+      wait_cycles(100);
+    end
   endtask
 
   // TEST: APB RESET ALONE AND A WINDOW CHANGE (L3)
