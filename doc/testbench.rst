@@ -150,9 +150,17 @@ Runs
        its line together, an upgrade from S against an early BISnpInv and BISnpCur, a recall from a group holding E, M
        and S, a RdShared completed with Cmp-E, and a read that meets a retiring entry in each of ten cycles. Last,
        every tracker entry of every bank holds an upgrade from S that the device holds, and a BISnpInv of each line
-       (eight a bank at a time, so that job slots stay free) must snoop the upgrading group.
+       (eight a bank at a time, so that job slots stay free) must snoop the upgrading group. Three more phases hold a
+       read in every tracker entry of every bank. In the first, every read meets a late conflict (its Cmp is queued
+       by the BIConflict, ahead of the ack) and a second BISnp of its line, and each BISnpData must wait for the read's
+       response and snoop its group, with one BIConflict a line. In the second, every read has its Cmp and waits at
+       ``hrsp_``, and a BISnpInv of each line must send no BIConflict and snoop nothing before the read's response.
+       In the third, a second read of a line must send no MemRd while the first is held, with the first reads placed
+       in ever higher entries (halves of the free entries, down to five a bank).
    * - ``+test=full_set``
-     - A full set with reads in flight to seven and then all eight ways, a replayed read that sends its MemRd in each
+     - A flush that starts while a snoop job holds the last line read into bank 0's full set 0 transient. ``STATUS``
+       must show the flush running until the job completes, then idle, with no line of the set held. Then a full set
+       with reads in flight to seven and then all eight ways, a replayed read that sends its MemRd in each
        of six cycles around the match of a read of another line of its full set, and an eviction-heavy stream in bank
        0 while reads to the other banks must keep flowing at 0.5 a cycle or more. Before the eviction stream, every
        tracker entry of every bank is filled with a read that the device holds, each held read meets a BISnp, one more
@@ -163,14 +171,19 @@ Runs
        error and the reads are repeated in bank 0 with lines whose address bit 32 is clear, and ``ECC_COUNT0`` must
        then show no corrected error. A double error in banks 1 and 3 follows, where the lost line's BISnp must wait
        while sixteen snoops hold every job slot, and a RdOwn into the set recalls the line from the other 23 groups.
-       Last, a read into bank 0's poisoned set meets sixteen held snoops and must not recall before a slot frees.
+       Then a read into bank 0's poisoned set meets sixteen held snoops and must not recall before a slot frees.
+       Last, for each way n of bank 0, a new line fills way n of set 200 + n, and a second group reads it again, each
+       in the cycle after a single error in another way of the set. A BISnpInv of the line must snoop both groups.
    * - ``+test=apb_regs``
      - Reset values, unmapped and misaligned offsets, writes to read-only registers, read-back, the window at its
        boundaries and disabled, BISnps outside the window, an APB reset alone and core registers during a core reset.
    * - ``+test=core_reset``
      - Core reset alone, at its minimum length, after the flush and idle bit with dirty lines in the hosts and then
-       BISnps to those lines, and in mid-traffic with the idle bit clear. Requests are held at the ports so they go in
-       on the first ready edge.
+       BISnps to those lines, and in mid-traffic with the idle bit clear. After the mid-traffic reset, a BISnpInv of
+       each of up to 16 lines that were held at the reset must snoop nobody, because the directory clear leaves every
+       line not present. Requests are held at the ports so they go in on the first ready edge. Last, three core resets
+       at 0, 4 and 8 cycles after the BIRsp of a snoop job, while seven BISnps of its line replay from bank 0's wait
+       table, and no BIRsp may follow for them.
    * - ``+test=apb_reset_window``
      - APB reset alone in mid-traffic, then the window moved away from held lines, disabled and restored, with BISnps to
        held lines throughout.
@@ -252,5 +265,7 @@ Not checked
   queue. Apart from that sweep, every bank state that we can hold from the pins also keeps a queue of the top or a
   directory entry busy, so a bank's own busy flag is seen only in the sweep.
 - Which way the LFSR picks as a victim among several eligible ones.
+- Which invalid way a miss takes. The flush and ECC write phases aim at particular ways by assuming the lowest one,
+  as this design does. With another choice they still check the same rules, on other ways.
 - Fairness among snoop jobs and between the completions of BISnps and of evictions. The specification gives no bound,
   and a stream long enough to starve one of them is not driven.
