@@ -1324,7 +1324,163 @@ module ilex_tb;
     stall_expected = 0;
     drain("R3 every entry", 6000);
 
+    late_conflict_every_entry(depth);
+    held_response_every_entry(depth);
+    second_read_every_entry(depth);
     flush_and_idle("conflicts");
+  endtask
+
+  // EVERY TRACKER ENTRY
+  // Each phase below holds one read in every tracker entry of every bank, so that each entry meets the case once.
+  function automatic int index_of(logic [LINE_ADDR_W-1:0] addr, longint since);
+    foreach (memrd_log[i]) begin
+      if (memrd_log[i].addr == addr && memrd_log[i].cycle >= since) return memrd_log[i].tag % (1 << INDEX_W);
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_memrds(int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (memrd_log.size() < count && cycle - start < limit) @(posedge clk);
+    if (memrd_log.size() != count) begin
+      fail(what, $sformatf("%0d MemRds after %0d cycles, expected %0d", memrd_log.size(), cycle - start, count));
+    end
+  endtask
+
+  // O1 late conflict in every entry. Each read's Cmp is queued only by its BIConflict, so every BISnp parks, and
+  // a second BISnp of the line must queue behind the parked one.
+  task automatic late_conflict_every_entry(int depth);
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 response_at;
+    longint                 birsp_at;
+    int                     conflicts;
+    clear_logs();
+    stall_expected = 1;
+    start          = cycle;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 40 + bank);
+        line_serve_delay[addr] = 0;
+        line_cmp_delay[addr]   = 5000;
+        line_drs_delay[addr]   = 300;
+        line_ack_first[addr]   = 0;
+        read_line((i + bank) % GROUPS, HREQ_RDOWN, addr);
+      end
+    end
+    wait_memrds(BANKS * depth, 2000, "O1 every entry");
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 40 + bank);
+        send_bisnp(BISNP_DATA, addr, BIRSP_S);
+        send_bisnp(BISNP_INV, addr, BIRSP_I);
+      end
+    end
+    drain("O1 every entry", 12000);
+    stall_expected = 0;
+
+    conflicts = 0;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 40 + bank);
+        if (find_log(LOG_CONFLICT, addr, start) >= 0) conflicts++;
+        response_at = find_log(LOG_HRSP, addr, start);
+        birsp_at    = find_log(LOG_BIRSP, addr, start);
+        if (response_at < 0 || birsp_at < response_at || !snoop_targets(addr, response_at, birsp_at)[(i + bank) % GROUPS]) begin
+          fail("O1 every entry", $sformatf("BISnpData of %h in tracker entry %0d of bank %0d, ordered after the read, did not wait for its response and snoop group %0d",
+                                           addr, index_of(addr, start), bank, (i + bank) % GROUPS));
+        end
+        line_serve_delay.delete(addr);
+        line_cmp_delay.delete(addr);
+        line_drs_delay.delete(addr);
+        line_ack_first.delete(addr);
+      end
+    end
+    if (conflicts != BANKS * depth) begin
+      fail("O1 every entry", $sformatf("%0d BIConflicts for %0d parked BISnps", conflicts, BANKS * depth));
+    end
+  endtask
+
+  // O2 in every entry: every read has its Cmp and waits at hrsp_, and a BISnp of each line waits for that response.
+  task automatic held_response_every_entry(int depth);
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 response_at;
+    longint                 birsp_at;
+    clear_logs();
+    stall_expected = 1;
+    hrsp_hold      = 1;
+    start          = cycle;
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, i, 44 + bank);
+        line_cmp_delay[addr] = 2;
+        line_drs_delay[addr] = 2;
+        read_line((i + 2 * bank) % GROUPS, HREQ_RDOWN, addr);
+      end
+    end
+    wait_memrds(BANKS * depth, 2000, "O2 every entry");
+    wait_cycles(100);
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) send_bisnp(BISNP_INV, line_at(bank, i, 44 + bank), BIRSP_I);
+    end
+    while (bisnp_requests.size() > 0 && cycle - start < 4000) @(posedge clk);
+    wait_cycles(100);
+    if (conflict_log.size() != 0) fail("O2 every entry", $sformatf("%0d BIConflicts for reads whose Cmp had arrived", conflict_log.size()));
+    hrsp_hold = 0;
+    drain("O2 every entry", 6000);
+    stall_expected = 0;
+
+    for (int i = 0; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr        = line_at(bank, i, 44 + bank);
+        response_at = find_log(LOG_HRSP, addr, start);
+        birsp_at    = find_log(LOG_BIRSP, addr, start);
+        if (response_at < 0 || birsp_at < response_at || snoop_targets(addr, start, response_at - 1) != 0) begin
+          fail("O2 every entry", $sformatf("BISnpInv of %h in tracker entry %0d of bank %0d answered or snooped before the read's response",
+                                           addr, index_of(addr, start), bank));
+        end
+        line_cmp_delay.delete(addr);
+        line_drs_delay.delete(addr);
+      end
+    end
+  endtask
+
+  // A second read of a line must wait for the first, whichever entry the first holds. The entries below the
+  // tested range are held by reads with no second read, so the first reads fill each range in turn, down to ranges
+  // of five entries.
+  task automatic second_read_every_entry(int depth);
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    int                     low;
+    int                     count;
+    low   = 0;
+    count = depth / 2;
+    while (count >= 5) begin
+      clear_logs();
+      device_hold    = 1;
+      stall_expected = 1;
+      start          = cycle;
+      for (int i = 0; i < low + count; i++) begin
+        for (int bank = 0; bank < BANKS; bank++) read_line((i + bank) % GROUPS, HREQ_RDSHARED, line_at(bank, i, 48 + bank));
+      end
+      wait_memrds(BANKS * (low + count), 2000, "second read");
+      for (int i = low; i < low + count; i++) begin
+        for (int bank = 0; bank < BANKS; bank++) read_line((i + bank + 7) % GROUPS, HREQ_RDSHARED, line_at(bank, i, 48 + bank));
+      end
+      while (read_requests.size() > 0 && cycle - start < 4000) @(posedge clk);
+      wait_cycles(60);
+      if (memrd_log.size() != BANKS * (low + count)) begin
+        fail("second read", $sformatf("%0d MemRds with the first read of every line held, expected %0d", memrd_log.size(),
+                                      BANKS * (low + count)));
+      end
+      device_hold    = 0;
+      stall_expected = 0;
+      drain("second read", 4000);
+      low   = low + count;
+      count = (depth - low) / 2;
+    end
   endtask
 
   // TRACKER FULL IN EVERY BANK
@@ -1414,6 +1570,45 @@ module ilex_tb;
     quiet_device();
   endtask
 
+  // FLUSH AGAINST A SNOOP JOB
+  // Set 0 of bank 0 is full, and a snoop job keeps the line read last transient while the walk starts at that set.
+  // Misses take the lowest invalid way in this design, so that line sits in way 7.
+  task automatic flush_transient_way();
+    logic [LINE_ADDR_W-1:0] ways [WAYS];
+    logic [31:0]            status;
+    int                     polls;
+    for (int way = 0; way < WAYS; way++) begin
+      ways[way] = line_at(0, 0, 1 + way);
+      read_line(way, way == WAYS - 1 ? HREQ_RDOWN : HREQ_RDSHARED, ways[way]);
+      drain("flush fill");
+    end
+    write_register(REG_CTRL, 0);
+    snp_req_hold   = 1;
+    stall_expected = 1;
+    send_bisnp(BISNP_DATA, ways[WAYS - 1], BIRSP_S);
+    wait_cycles(40);
+    write_register(REG_CMD, 32'h1);
+    wait_cycles(800);
+    read_status(status);
+    if (!status[2]) fail("flush", $sformatf("STATUS %h: the flush ended while a snoop job held a way of set 0", status));
+    snp_req_hold   = 0;
+    stall_expected = 0;
+    drain("flush against a snoop job");
+    polls = 0;
+    do begin
+      wait_cycles(20);
+      read_status(status);
+      polls++;
+    end while ((status[2] || !status[0]) && polls < 100);
+    if (status[2] || !status[0]) fail("flush", $sformatf("STATUS %h after the flush with a snoop job, idle bit not set", status));
+    foreach (ways[way]) begin
+      if (line_held(ways[way])) begin
+        fail("flush", $sformatf("line %h still held by group %0d after the flush", ways[way], first_holder(ways[way])));
+      end
+    end
+    write_register(REG_CTRL, 1);
+  endtask
+
   // TEST: FULL SETS AND EVICTIONS (O3, O4)
   task automatic test_full_set();
     int                     depth;
@@ -1426,6 +1621,7 @@ module ilex_tb;
     startup(16, 6);
     configure(window_base, window_limit, 1);
     quiet_device();
+    flush_transient_way();
     for (int i = 0; i < 10; i++) ways[i] = line_at(1, 40, 1 + i);
 
     // fill the set
@@ -1760,6 +1956,35 @@ module ilex_tb;
                                          snoop_targets(line_at(0, 91, 40), start, recall_at)));
       end
     end
+
+    // A fill and a hit update in each way of bank 0, each decided in the cycle after a corrected error elsewhere in
+    // the set. Misses take the lowest invalid way in this design, so the new line goes to way n of set 200 + n.
+    for (int way = 0; way < WAYS; way++) begin
+      logic [LINE_ADDR_W-1:0] fresh;
+      set = 200 + way;
+      for (int i = 0; i < way; i++) read_line(i, HREQ_RDSHARED, line_at(0, set, 60 + i));
+      drain("L1 write data");
+      fresh = line_at(0, set, 60 + way);
+      write_register(REG_INJECT, (32'((way + 1) % WAYS) << 2) | (32'(set) << 5));
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+      read_line(20, HREQ_RDSHARED, fresh);
+      drain("L1 write data");
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+      read_line(21, HREQ_RDSHARED, fresh);
+      drain("L1 write data");
+      start = cycle;
+      send_bisnp(BISNP_INV, fresh, BIRSP_I);
+      wait_log(LOG_BIRSP, fresh, start, 500, "L1 write data", at);
+      if ((snoop_targets(fresh, start, at) & 24'h30_0000) != 24'h30_0000) begin
+        fail("L1 write data", $sformatf("BISnpInv of a line filled and then read again over corrected errors in set %0d snooped %h, expected groups 20 and 21",
+                                        set, snoop_targets(fresh, start, at)));
+      end
+      drain("L1 write data");
+    end
     flush_and_idle("ECC");
   endtask
 
@@ -1831,15 +2056,62 @@ module ilex_tb;
     // idle bit clear: reads and BISnps in flight are lost with the record of held lines
     read_status(status);
     if (status[0]) fail("L2 idle clear", "STATUS shows idle with traffic in flight");
+    held.delete();
+    foreach (lines[line]) begin
+      if (line_held(line) && held.size() < 16) held.push_back(line);
+    end
     core_reset(CORE_RESET_MIN + pick(8));
     wait_ports_open();
     read_status(status);
     if (!status[1] || status[3]) fail("L2 idle clear", $sformatf("STATUS %h after the core reset", status));
+
+    // The directory clear leaves every line not present, so a BISnp of a line held before the reset snoops nobody.
+    auto_bisnps = 0;
+    foreach (held[i]) begin
+      start = cycle;
+      send_bisnp(BISNP_INV, held[i], BIRSP_I);
+      wait_log(LOG_BIRSP, held[i], start, 500, "L2 directory clear", at);
+      if (snoop_targets(held[i], start, at) != 0) begin
+        fail("L2 directory clear", $sformatf("BISnpInv of %h, held before the core reset, snooped %h after the directory clear",
+                                             held[i], snoop_targets(held[i], start, at)));
+      end
+    end
+    if (held.size() == 0) fail("L2 directory clear", "no line was held at the core reset");
+    auto_bisnps = 1;
     wait_cycles(300);
     write_register(REG_CTRL, 1);
     wait_cycles(1500);
     drain("after the core reset");
+    reset_during_replays();
     flush_and_idle("core reset");
+  endtask
+
+  // Seven BISnps of one line wait in the bank's wait table behind a snoop job, and the core reset comes while they
+  // replay. No BIRsp may follow for a BISnp that the reset dropped.
+  task automatic reset_during_replays();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    for (int offset = 0; offset < 12; offset += 4) begin
+      addr = line_at(0, 30 + offset, 50);
+      read_line(2, HREQ_RDOWN, addr);
+      drain("reset during replays");
+      snp_req_hold   = 1;
+      stall_expected = 1;
+      start          = cycle;
+      send_bisnp(BISNP_DATA, addr, BIRSP_S);
+      wait_cycles(20);
+      for (int k = 0; k < 7; k++) send_bisnp(BISNP_CUR, addr, BIRSP_S);
+      wait_cycles(60);
+      snp_req_hold = 0;
+      wait_log(LOG_BIRSP, addr, start, 500, "reset during replays", at);
+      wait_cycles(offset);
+      core_reset(CORE_RESET_MIN);
+      stall_expected = 0;
+      wait_ports_open();
+      write_register(REG_CTRL, 1);
+      wait_cycles(100);
+    end
   endtask
 
   // TEST: APB RESET ALONE AND A WINDOW CHANGE (L3)
