@@ -839,9 +839,13 @@ at least 1.95, against a ceiling of 2.0.
      - 2 to 14 cycles
    * - Ready of every output channel
      - 97% of cycles
+   * - Bank of each generated read and BISnp
+     - the four banks in turn at each port, the line drawn within that bank
 
-The offered load exceeds two slots per cycle, so every bank stays busy and the figure measures the pipeline, not the
-stimulus.
+The offered load exceeds two slots per cycle. Because each port takes the banks in turn, no bank's full queue holds a
+port while the other banks run dry, so every bank stays busy and the figure measures the pipeline, not the stimulus.
+With the bank of each request drawn at random, the in-order ports run every bank at the pace of the busiest one, and
+the slice gives 1.913 to 1.946 over seeds 1 to 6 (run ``throughput_second``). No goal is set for that order.
 
 BISnp miss latency
 ~~~~~~~~~~~~~~~~~~

@@ -229,6 +229,10 @@ applies them:
    * - Address pool
      - Sets 0, 8, 16 and so on, and 48 tags in bits 39 to 10. The two low address bits spread every set and tag over
        the four banks.
+   * - Every bank's queues non-empty
+     - The host and the device each take the banks in turn, and draw the line (held or from the pool) within that
+       bank. The ports keep the order of arrival, so a random bank order lets one bank's full queue hold a port while
+       the other banks run dry.
 
 The run prints the shares that it offered, how often ``hreq_`` and ``s2m_bisnp_`` were valid and taken, the snoop jobs
 and the share of dirty answers, so the mix behind a figure can be seen. The reuse share comes out a little under 45%,

@@ -947,6 +947,7 @@ module ilex_tb;
     pool_sets         = 32;
     pool_tags         = 48;
     ready_percent     = '{97, 97, 97, 97, 97};
+    rotate_banks      = 1;
 
     // A MemRd is served on the edge it arrives, so the Cmp and DRS delays below are counted from the MemRd.
     serve_delay_max   = 0;

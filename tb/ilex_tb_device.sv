@@ -394,6 +394,7 @@ module ilex_tb_device
   // that the share holds among the BISnps offered.
   bit bisnp_drawn = 0;
   bit bisnp_aimed = 0;
+  int bisnp_bank  = 0;
 
   function automatic void generate_bisnp();
     if (!bisnp_drawn) begin
@@ -404,8 +405,13 @@ module ilex_tb_device
       bisnp_request_t         request;
       logic [LINE_ADDR_W-1:0] addr;
       bit                     aimed;
-      aimed = bisnp_aimed && pick_held(addr);
-      if (!aimed) addr = pool_line();
+      if (rotate_banks) begin
+        aimed = bisnp_aimed && pick_held_of(bisnp_bank, addr);
+        if (!aimed) addr = pool_line_of(bisnp_bank);
+      end else begin
+        aimed = bisnp_aimed && pick_held(addr);
+        if (!aimed) addr = pool_line();
+      end
       if (bisnp_order.exists(addr)) continue;
       request          = '{default: 0};
       request.addr     = addr;
@@ -413,6 +419,7 @@ module ilex_tb_device
       request.expected = -1;
       present_bisnp(request);
       bisnp_drawn = 0;
+      bisnp_bank  = (bisnp_bank + 1) % BANKS;
       mix_bisnps++;
       if (aimed) mix_aimed++;
       return;

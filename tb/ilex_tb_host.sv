@@ -116,6 +116,7 @@ module ilex_tb_host
   bit read_drawn  = 0;
   bit read_reuse  = 0;
   bit read_opcode = 0;
+  int read_bank   = 0;
 
   function automatic bit generate_read();
     if (!read_drawn) begin
@@ -129,8 +130,13 @@ module ilex_tb_host
       int                     tag;
       bit                     reused;
       group  = pick(GROUPS);
-      reused = read_reuse && pick_held(addr);
-      if (!reused) addr = pool_line();
+      if (rotate_banks) begin
+        reused = read_reuse && pick_held_of(read_bank, addr);
+        if (!reused) addr = pool_line_of(read_bank);
+      end else begin
+        reused = read_reuse && pick_held(addr);
+        if (!reused) addr = pool_line();
+      end
       if (chance(bad_group_percent)) begin
         group = GROUPS + pick(8);
       end else if (lines.exists(addr)) begin
@@ -143,6 +149,7 @@ module ilex_tb_host
       if (tag < 0) return 0;
       present(group, read_opcode, addr, tag);
       read_drawn = 0;
+      read_bank  = (read_bank + 1) % BANKS;
       mix_reads++;
       if (read_opcode == HREQ_RDOWN) mix_own++;
       if (reused) mix_reuse++;

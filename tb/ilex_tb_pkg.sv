@@ -211,6 +211,24 @@ package ilex_tb_pkg;
     return 0;
   endfunction
 
+  // A held line of one bank, drawn from the list like any held line. Gives up after 64 draws.
+  function automatic bit pick_held_of(int bank, output logic [LINE_ADDR_W-1:0] addr);
+    addr = 0;
+    for (int draw = 0; draw < 64 && held_lines.size() > 0; draw++) begin
+      int index;
+      index = pick(held_lines.size());
+      addr  = held_lines[index];
+      if (!line_held(addr)) begin
+        held_listed.delete(addr);
+        held_lines[index] = held_lines[held_lines.size() - 1];
+        void'(held_lines.pop_back());
+      end else if (bank_of(addr) == BANK_W'(bank)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // DEVICE READS
   localparam int DEVICE_WAIT   = 0;
   localparam int DEVICE_HELD   = 1;
@@ -404,6 +422,9 @@ package ilex_tb_pkg;
   int bisnp_hit_percent = 50;       // BISnps aimed at lines that a group holds
   int bisnps_limit      = 2000;
 
+  // The ports keep the order of arrival, so generated requests can take the banks in turn to keep every bank busy.
+  bit rotate_banks      = 0;
+
   // Generated addresses: lines base + (tag << 10 | set << 2 | low), with few sets to force evictions.
   logic [LINE_ADDR_W-1:0] pool_base = 40'h00_0010_0000;
   int                     pool_sets = 256;
@@ -433,6 +454,16 @@ package ilex_tb_pkg;
       addr[1:0] = 2'b00;
       addr[1:0] = 2'(pool_bank) ^ bank_of(addr);
     end
+    return addr;
+  endfunction
+
+  function automatic logic [LINE_ADDR_W-1:0] pool_line_of(int bank);
+    logic [LINE_ADDR_W-1:0] addr;
+    int                     saved;
+    saved     = pool_bank;
+    pool_bank = bank;
+    addr      = pool_line();
+    pool_bank = saved;
     return addr;
   endfunction
 
