@@ -62,6 +62,7 @@ export POST_RESIZE_TCL = $(ILEX_FLOW)/post_resize.tcl
 # so that the top's flops sit at the partitions' registers.
 export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_size 24 -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ILEX_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(ILEX_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -1,4 +1,5 @@
-# HOST PORT LOGIC IN THE HOST REGION
+# PORT LOGIC IN THE HOST AND CXL.MEM REGIONS
+# The same holds for the CXL.mem region at the strip's west end and the m2s_ and s2m_ pins.
 # The host region's group takes its registers by name, and the region keeps every other cell out. The
 # port's combinational cells, which synthesis leaves unnamed (the hrsp_ output multiplexers among them), and
 # the buffers that the flow inserts later (port buffers, repair and hold buffers on the host wires) stood
@@ -8,8 +9,9 @@
 # hrsp_ pins, or other such cells, and at most one of its inputs comes from elsewhere. Clock nets are left
 # alone. An adopted cell outside the region is set on its nearest edge, and legalization then spreads the
 # adopted cells inside it.
-proc adopt_host_cells {} {
+proc adopt_port_cells {} {
   adopt_group_cells host_port_registers {hreq_* hrsp_*}
+  adopt_group_cells cxl_port_registers {m2s_* s2m_*}
 }
 
 proc port_in {name patterns} {
@@ -36,10 +38,24 @@ proc adopt_group_cells {group_name ports} {
   # which each cell drives only the group's cells, the group's pins or other cells of the set,
   # through no clock net, and takes at most one of its inputs from elsewhere, not counting
   # nets that reach eight or more cells of the group and the set. So a wire from the strip crosses the region's
-  # edge once, and a multiplexer of many outside registers stays outside.
+  # edge once, and a multiplexer of many outside registers stays outside. A placed buffer or inverter more
+  # than 10 um from the region, on no pin of its own, is no candidate, so that the repeaters of a long wire
+  # into the region stay on the wire. In the first layout with the CXL.mem region, the buffers of the RwD
+  # data from the halfway stage stood in the region at its edge, 312 um from their driver (885 ps of slew).
+  set reach [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
   set candidate {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL"} continue
+    if {[$inst getPlacementStatus] ne "NONE" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      set dx [expr {max([$region xMin] - [$box xMax], [$box xMin] - [$region xMax], 0)}]
+      set dy [expr {max([$region yMin] - [$box yMax], [$box yMin] - [$region yMax], 0)}]
+      set on_pin 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { set on_pin 1 }
+      }
+      if {$dx + $dy > $reach && !$on_pin} continue
+    }
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master isSequential]} continue
     set outputs {}
@@ -137,11 +153,11 @@ proc adopt_group_cells {group_name ports} {
 }
 
 # Repair at global routing legalizes its buffers right after it, with no hook between, so the two repair
-# commands are wrapped to adopt the host cells first.
-proc wrap_repair_for_host_cells {} {
+# commands are wrapped to adopt the port cells first.
+proc wrap_repair_for_port_cells {} {
   foreach helper {repair_design_helper repair_timing_helper} {
     if {[info procs ::ilex_unwrapped_$helper] ne ""} continue
     rename ::$helper ::ilex_unwrapped_$helper
-    proc ::$helper {args} "::ilex_unwrapped_$helper {*}\$args; adopt_host_cells"
+    proc ::$helper {args} "::ilex_unwrapped_$helper {*}\$args; adopt_port_cells"
   }
 }

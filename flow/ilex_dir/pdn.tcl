@@ -23,6 +23,40 @@ foreach shift {-6.0 0.0 6.0} {
   add_pdn_stripe -grid top -layer M9 -width 1.9 -pitch 40.0 -offset [expr {19.2 + $shift}] -nets {VSS}
 }
 
+# PARTITION CENTRES
+# The IR analysis draws each partition's current from its M6 supply pins at the partition's centre column.
+# With the nearest M7 strap of a rail up to 5.4 um away, that much M6 (0.288 um wide) carried the current of a
+# whole stripe, some 10 mV at a bank. Each rail gets one more M7 strap over each centre, unless one of its own
+# already stands within 1.1 um, placed clear of the other rail's straps.
+set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
+set centres [lsort -real [lmap inst [find_macros] {
+  set box [$inst getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2000.0}
+}]]
+set straps [dict create VSS {} VDD {}]
+for {set x 2.0} {$x < $die_width} {set x [expr {$x + 10.8}]} {
+  dict lappend straps VSS $x
+  dict lappend straps VDD [expr {$x + 5.4}]
+}
+foreach centre $centres {
+  foreach {rail other} {VSS VDD VDD VSS} {
+    set near 0
+    foreach x [dict get $straps $rail] { if {abs($x - $centre) < 1.1} { set near 1 } }
+    if {$near} continue
+
+    for {set step 0} {$step < 40} {incr step} {
+      set x [expr {$centre + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 0.1}]
+      set clear 1
+      foreach y [dict get $straps $other] { if {abs($y - $x) < 1.0} { set clear 0 } }
+      foreach y [dict get $straps $rail] { if {abs($y - $x) < 1.1} { set clear 0 } }
+      if {$clear} break
+    }
+
+    dict lappend straps $rail $x
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $die_width -offset $x -nets $rail
+  }
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

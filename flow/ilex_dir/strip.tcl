@@ -56,8 +56,25 @@ foreach inst [$block getInsts] {
 }
 puts "Host port registers kept at the east end: $host_registers"
 
+# CXL.MEM PORT REGISTERS AT THE WEST END OF THE STRIP
+# Left free, the placer drew the port registers 210 to 250 um east of their pins, toward the RwD halfway
+# stage and the banks, and the CXL outputs then spent their budget on the wire to the pins. They are kept
+# within 45 um of the west edge, as the host port's are at the east end.
+set cxl_region [odb::dbRegion_create $block cxl_port_registers]
+odb::dbBox_create $cxl_region [$die xMin] [$die yMin] [expr {[$die xMin] + round(45.0 * $dbu)}] \
+  [expr {$row_bottom - round(1.08 * $dbu)}]
+set cxl_group [odb::dbGroup_create $cxl_region cxl_port_registers]
+set cxl_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_cxl_port\.u_(req|rwd|birsp|bisnp)_port\.} [$inst getName]]} {
+    $cxl_group addInst $inst
+    incr cxl_registers
+  }
+}
+puts "CXL.mem port registers kept at the west end: $cxl_registers"
+
 source $::env(ILEX_FLOW)/host_cells.tcl
-adopt_host_cells
+adopt_port_cells
 
 # The per-bank read queues hang between the port registers and the strip, and pulled against the region's
 # west side they stood in a wall at full density, where the detailed router left 1,227 violations. Padding
