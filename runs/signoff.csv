@@ -1,18 +1,18 @@
 name,figure,value
 ilex_bank,bench_bisnp_miss_latency_cycles,9
-ilex_bank,bench_ops_per_cycle,1.927
-ilex_bank,cell_area_um2,9166.52
+ilex_bank,bench_ops_per_cycle,1.989
+ilex_bank,cell_area_um2,9062.48
 ilex_bank,core_area_um2,22221.3
 ilex_bank,die_area_um2,22902
 ilex_bank,excepted_endpoints,0
 ilex_bank,exceptions,2
-ilex_bank,hold_slack_ns,0.010859
+ilex_bank,hold_slack_ns,0.011429
 ilex_bank,period_ns,0.952
-ilex_bank,power_mw,73.2474
-ilex_bank,setup_slack_ns,0.033579
+ilex_bank,power_mw,73.3368
+ilex_bank,setup_slack_ns,0.023629
 ilex_bank,synth_cells,46490
 ilex_bank,timed_endpoints,46484
-ilex_bank,wire_length_um,511761
+ilex_bank,wire_length_um,523360
 ilex_dir,bench_bisnp_miss_latency_cycles,9
 ilex_dir,bench_ops_per_cycle,1.927
 ilex_dir,cell_area_um2,13506.9
@@ -29,16 +29,16 @@ ilex_dir,synth_cells,38007
 ilex_dir,timed_endpoints,89052
 ilex_dir,wire_length_um,1.54002e+06
 ilex_snoop,bench_bisnp_miss_latency_cycles,9
-ilex_snoop,bench_ops_per_cycle,1.927
-ilex_snoop,cell_area_um2,6048.45
+ilex_snoop,bench_ops_per_cycle,1.989
+ilex_snoop,cell_area_um2,6093.32
 ilex_snoop,core_area_um2,13138.8
 ilex_snoop,die_area_um2,13723.4
 ilex_snoop,excepted_endpoints,0
 ilex_snoop,exceptions,2
-ilex_snoop,hold_slack_ns,0.011825
+ilex_snoop,hold_slack_ns,0.012507
 ilex_snoop,period_ns,0.952
-ilex_snoop,power_mw,21.6864
-ilex_snoop,setup_slack_ns,0.026498
+ilex_snoop,power_mw,21.6672
+ilex_snoop,setup_slack_ns,0.031402
 ilex_snoop,synth_cells,25289
 ilex_snoop,timed_endpoints,42186
-ilex_snoop,wire_length_um,286973
+ilex_snoop,wire_length_um,286867
