@@ -57,8 +57,10 @@ and, where it concerns the directory's behaviour, into the reference model.
      - medium
      - The figure counts operations of every kind from the banks' counters over APB, checked against the testbench's
        own count, under a stated mix that keeps every bank busy.
-     - testbench ``workload`` (``ops_per_cycle``)
-     - 1.879 operations a cycle against at least 1.95, missed (run ``bench_first``)
+     - testbench ``workload`` (``ops_per_cycle``), with the banks taken in turn at each port
+     - 1.989 operations a cycle against at least 1.95 (1.970 to 1.992 over seeds 1 to 6); with the bank of each
+       request drawn at random, 1.913 to 1.946, for which no goal is set (runs ``throughput_second``,
+       ``ilex_bank_signoff_4``)
    * - L1
      - A stuck bit makes every lookup of its set show an error, the scrub cannot mend it and the replay reads it again
        forever. A single soft error took 13 cycles, breaking the BISnp bound.
@@ -96,9 +98,9 @@ and, where it concerns the directory's behaviour, into the reference model.
      - high
      - The strip is about 60 um tall under a single row of banks, with the snoop engine at the row's east end.
      - global and detailed route of the top with its congestion map
-     - the top at the frozen RTL routes with 0 violations and a global-route overflow of 122, once the host port's
-       logic and buffers stand in its region and the ``hrsp_`` registers are free (run ``ilex_dir_route_9``); layouts
-       that crowded the strip's upper half under the last bank did not route (the trials in that record)
+     - the top routes with 0 violations, with the host and CXL.mem port logic fenced at the strip's ends and the
+       repeaters under their partition pins (run ``ilex_dir_route_10``); layouts that crowded the strip's upper half
+       under the last bank did not route (the trials of ``ilex_dir_route_9``)
    * - B2
      - SRAM output, compare, decision, an 8:1 mux across the bank and the write-data fan-out came to 1,067 ps, and
        arbitration with the match to about 950 ps before skew.
@@ -106,24 +108,25 @@ and, where it concerns the directory's behaviour, into the reference model.
      - Each way forms its write word beside its SRAM so only enables cross the bank, and the match vectors are
        registered a cycle ahead with a one-entry compare for the newest allocation.
      - timing of the routed bank at SS and FF on extracted parasitics
-     - setup +33.6 ps, hold +10.9 ps, every mode and corner at the frozen RTL (run ``ilex_bank_signoff_3``)
+     - setup +23.6 ps, hold +11.4 ps, every mode and corner, with the port cells at the pins (run
+       ``ilex_bank_signoff_4``)
    * - B3
      - The bank's port band was at most 20 um, the register file is 33.6 um tall, and the tracker needs about 3,100 um2.
      - medium
      - The bank is two columns of four ways, about 100 x 206 um, with the tracker and register file in the south band.
      - bank floorplan, routing and the floorplan check
      - 111.024 x 206.28 um at 61.98% starting utilization, routed with 0 violations, sign-off's routing, DRC and LVS
-       pass (runs ``own_checks_route_9``, ``ilex_bank_signoff_3``)
+       pass (runs ``flat_timing_route_10``, ``ilex_bank_signoff_4``)
    * - B4
      - The top's 2% share of the IR drop could not feed the banks' 2.2 W/mm2 from bumps 50 um apart (3.7%).
      - medium
      - Bumps at most 40 um apart per rail (40 um, on the M9 straps that alternate VDD and VSS every 20 um), modelled
        as sources on the M9 strap under each pad.
      - IR-drop analysis of the top with those sources
-     - top 2.16% on VDD and 2.31% on VSS against 2%, missed, with bumps 40 um apart and three M9 straps under each
-       bump column; the worst nodes stand where the analysis draws each bank's current, on its centre column; the
-       partitions' own 1% passes at 0.46% and 0.39% (runs ``ilex_dir_signoff_2``, ``ilex_bank_signoff_3``,
-       ``ilex_snoop_signoff_3``)
+     - top 1.40% on VDD and 1.67% on VSS against 2%, with bumps 40 um apart, three M9 straps under each bump column and an M7 strap of each rail over
+       each partition's centre column, where the analysis draws the partition's current (2.16% and 2.31% without
+       those straps); the partitions' own 1% passes at 0.46% and 0.39% (runs ``ilex_dir_signoff_3``,
+       ``ilex_bank_signoff_4``, ``ilex_snoop_signoff_4``)
    * - B5
      - The snoop table alone has about 5,900 flops against 4 chains of 1,500, and the top has at least 5,500.
      - low
@@ -131,7 +134,7 @@ and, where it concerns the directory's behaviour, into the reference model.
        ``pclk`` in the top, 55 at the top pins.
      - scan shift simulation through every chain
      - all 55 chains of the routed top, traced pin to pin, shift clean (longest 1,406); bank 8 chains (longest 1,376)
-       and snoop engine 7 (longest 1,406) on their own routed databases (run ``own_checks_route_9``)
+       and snoop engine 7 (longest 1,406) on their own routed databases (run ``flat_timing_route_10``)
    * - R1
      - A read's DRS arrives before its Cmp, the ``hrsp_`` handshake retires the entry, and a new read reuses the tag.
        The late Cmp completes the new read, which then holds a BISnp for its ``hrsp_`` while the device holds that read

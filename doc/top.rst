@@ -15,7 +15,7 @@ Units
      - Place
      - Contents
    * - ``cxl_port``
-     - west column
+     - west end of the strip (the port registers within 45 um of the edge)
      - ``s2m_bisnp_`` port and per-bank BISnp queues, ``s2m_ndr_`` port and its route, the ``m2s_req_``, ``m2s_birsp_``
        and ``m2s_rwd_`` arbiters and ports
    * - ``bank_xbar``
@@ -25,7 +25,7 @@ Units
      - strip
      - ``s2m_drs_`` port, halfway flop, DRS FIFO, ``hrsp_`` port
    * - ``host_port``
-     - east end of the strip
+     - east end of the strip (the ``hreq_`` port registers within 45 um of the edge)
      - ``hreq_`` port, window check, per-bank read queues, rejected-read queue
    * - ``apb_regs``
      - north, below the APB pins

@@ -385,12 +385,51 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 6,049 um2
+   * - ``ilex_bank_signoff_4``
+     - bank
+     - whole sign-off, SIGNOFF PASS
+     - 23.6
+     -
+     - 11.4
+     -
+     - pass
+     - 9,062 um2
+   * - ``ilex_snoop_signoff_4``
+     - snoop
+     - whole sign-off, SIGNOFF PASS
+     - 31.4
+     -
+     - 12.5
+     -
+     - pass
+     - 6,093 um2
+   * - ``ilex_dir_route_10``
+     - top
+     - final, extracted, routed repair
+     - +1.7
+     - 0
+     - +10.6
+     -
+     - 0 router violations
+     - 14,111 um2 cells
+   * - ``ilex_dir_signoff_3``
+     - top
+     - whole sign-off, 27 passed, clocks failed
+     - 3.4
+     -
+     - 9.7
+     -
+     - pass
+     - 14,111 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
 first whole sign-off run in ``ilex_dir_signoff_1``, all at 86 tracker entries. At the frozen RTL:
 ``ilex_dir_route_9`` (with the top's trials that led to it), ``signoff_frozen`` (``ilex_bank_signoff_3``,
 ``ilex_snoop_signoff_3``), ``flat_timing_route_9``, ``own_checks_route_9``, ``bank_macro_window`` and the top's
-whole sign-off in ``ilex_dir_signoff_2``.
+whole sign-off in ``ilex_dir_signoff_2``. With the partitions' port cells at their pins: ``signoff_port_cells``
+(``ilex_bank_signoff_4``, ``ilex_snoop_signoff_4``), ``throughput_second``, ``ilex_dir_route_10`` (with this round's
+trials), ``flat_timing_route_10`` (flat timing and every own check) and the top's whole sign-off in
+``ilex_dir_signoff_3``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
