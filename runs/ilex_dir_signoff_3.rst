@@ -53,6 +53,8 @@ routing and LVS) leave the clock check out. It now stands in the pending list as
 items would leave the top OPEN. The failing pins take their clock from a leaf buffer (BUFx8) that drives 16 registers
 within a box of 21 x 10 um in the strip under bank 1, behind another BUFx8. The router took that net 115.7 um long,
 54.3 um of it on M7, so it detours round a crowded stretch of the strip's top rows, where the repeaters now stand under
-the bank pins. That reading of the DEF is all that was done: whether the other eleven pins hang on the same net, and a fix, were not
+the bank pins. Global routing of ``ilex_dir_route_10`` ended with an overflow of 1,366 tracks (122 for
+``ilex_dir_route_9``), most of its 1,248 congested gcells between y = 40 and 80 um under banks 1 and 3. That reading
+of the DEF and the congestion report is all that was done: whether the other eleven pins hang on the same net, and a fix, were not
 looked at. Nothing else changed between ``ilex_dir_route_10`` and this run, and the own checks of the same
 layout are in ``flat_timing_route_10``.
