@@ -71,4 +71,7 @@ What the changes do:
 What this cost, from the own checks of ``flat_timing_route_10``: the skew within the top rose from 40.0 to 143.7 ps
 (limit 60), because the CXL.mem port registers at the west edge take the clock up to 556 ps and the DRS response port's
 from 482 ps; the host port registers now stand up to 30.8 ps before the slice's mean (limit 30); and flat setup misses
-by 13.5 ps on a host input. The layout picture is ``ilex_dir_route_10.png``.
+by 13.5 ps on a host input. Global routing ended with an overflow of 1,366 tracks against 122, most of it in the
+strip's upper rows under banks 1 and 3, where the repeaters now stand; detailed routing still closed with no
+violation, but one leaf clock net there detoured to M7 (``ilex_dir_signoff_3``). The layout picture is
+``ilex_dir_route_10.png``.
