@@ -68,9 +68,10 @@ $(BUILD_ilex_dir)/ilex_dir.placed.def: $(BUILD_ilex_dir)/synth.v $(wildcard $(IL
 		|| echo "no picture: see $(BUILD_ilex_dir)/picture.log"
 
 # ROUTING
-# As at the partitions. The top's GDS holds the partitions' GDS, merged by the flow.
+# As at the partitions. The top's GDS holds the partitions' GDS, merged by the flow. The key holds the top's own
+# scripts as well, since its hooks before and after global routing can change without changing the placement.
 $(BUILD_ilex_dir)/grt.key: FORCE $(BUILD_ilex_dir)/ilex_dir.placed.def
-	$(call update_key,$@,$(BUILD_ilex_dir)/ilex_dir.placed.def $(ROUTE_FILES))
+	$(call update_key,$@,$(BUILD_ilex_dir)/ilex_dir.placed.def $(ROUTE_FILES) $(wildcard $(ILEX_ROOT)/flow/ilex_dir/*))
 
 $(BUILD_ilex_dir)/grt.done: $(BUILD_ilex_dir)/grt.key
 	$(ORFS_ilex_dir) clean_route clean_finish > /dev/null
