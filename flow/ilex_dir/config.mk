@@ -73,3 +73,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ILEX_FLOW)/pre_global_route.tcl
 
 include $(ILEX_ROOT)/flow/common/route.mk
+
+# The top's own step after global routing: leaf buffers against clock slew, then the common report.
+export POST_GLOBAL_ROUTE_TCL = $(ILEX_FLOW)/post_global_route.tcl
