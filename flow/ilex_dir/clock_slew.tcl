@@ -123,7 +123,8 @@ proc ilex_clone_leaf {driver loads name x y} {
   }
   set master [$driver getMaster]
   set clone [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a netlist can't hold an instance and a net of one name.
+  set net [odb::dbNet_create $block net_$name]
   $net setSigType CLOCK
   foreach iterm [$clone getITerms] {
     if {[$iterm isInputSignal]} {
