@@ -421,6 +421,24 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 14,111 um2
+   * - ``ilex_dir_route_11``
+     - top
+     - final, extracted, routed repair
+     - -1.1 (flow), +1.3 (``signoff --only slack``)
+     - 0
+     - +10.4
+     -
+     - 0 router violations
+     - 14,112 um2
+   * - ``ilex_dir_signoff_4``
+     - top
+     - whole sign-off, 21 passed, 8 failed on the netlist's duplicate names (clocks passed)
+     - 1.3
+     -
+     - 10.1
+     -
+     - pass
+     - 14,112 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -430,6 +448,7 @@ first whole sign-off run in ``ilex_dir_signoff_1``, all at 86 tracker entries. A
 whole sign-off in ``ilex_dir_signoff_2``. With the partitions' port cells at their pins: ``signoff_port_cells``
 (``ilex_bank_signoff_4``, ``ilex_snoop_signoff_4``), ``throughput_second``, ``ilex_dir_route_10`` (with this round's
 trials), ``flat_timing_route_10`` (flat timing and every own check) and the top's whole sign-off in
-``ilex_dir_signoff_3``.
+``ilex_dir_signoff_3``. With copies of the top's leaf clock buffers against clock slew: ``ilex_dir_route_11`` (with
+its trials and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_4``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
