@@ -54,7 +54,7 @@ are left alone. The copies are legalized and routed incrementally.
   same name. The copy's net is now named ``net_`` and the copy's name; the layout with that change was not rebuilt and
   signed off in this round.
 
-The layout picture of ``ilex_dir_route_10`` stays the latest committed one.
+The layout picture is that of the same layout with the mended names, ``ilex_dir_route_12.png``.
 
 Why the host input path misses flat: global routing's estimate put the host port registers 14 to 18 ps later against
 the top's mean than the extracted layout does (own sessions on ``5_1_grt.odb`` with the routes rebuilt, and on
