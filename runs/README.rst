@@ -449,6 +449,7 @@ whole sign-off in ``ilex_dir_signoff_2``. With the partitions' port cells at the
 (``ilex_bank_signoff_4``, ``ilex_snoop_signoff_4``), ``throughput_second``, ``ilex_dir_route_10`` (with this round's
 trials), ``flat_timing_route_10`` (flat timing and every own check) and the top's whole sign-off in
 ``ilex_dir_signoff_3``. With copies of the top's leaf clock buffers against clock slew: ``ilex_dir_route_11`` (with
-its trials and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_4``.
+its trials and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_4``; the same layout with the copies' names mended and a partial sign-off
+in ``ilex_dir_route_12``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
