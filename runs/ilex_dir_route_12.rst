@@ -21,7 +21,9 @@ clocks. DRC, LVS, routing, electrical, mutants, coverage and the rest were not r
    PASS  gatesim      24 of 24 items passed, 292 s
    PASS  power        4 of 4 items passed, 408 s
    PASS  ir           2 of 2 items passed, 807 s
+   PASS  clocks       16 of 16 items passed, 1611 s
+   SIGNOFF PARTIAL ilex_dir (not signed off): 10 passed
 
-The clock check of this run had not ended when this record was committed; its result is in the next commit of this
-file if it ended in time, and otherwise it was not seen. Nine of the ten checks asked for passed; this is no sign-off
-verdict (``--only`` gives SIGNOFF PARTIAL at best), and the top stays unsigned until a whole run passes.
+All ten checks asked for passed, clocks among them: every register clock pin of the top is within the 60 ps clock
+slew limit at TT. This is no sign-off verdict (``--only`` gives SIGNOFF PARTIAL at best); the top stays unsigned until
+a whole run passes.
