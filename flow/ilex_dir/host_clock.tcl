@@ -1,0 +1,177 @@
+# HOST PORT REGISTERS TOWARD THE SLICE'S MEAN CLOCK ARRIVAL
+# Sourced in the route step after detailed routing and before the routed repair, at the top only. The plan puts
+# the host port registers at the mean clock arrival of the slice. The tree builder balances them on placement
+# estimates, and global routing's estimate put them 14 to 18 ps later against the top's mean than the extracted
+# layout did (ilex_dir_route_11, port_data[25] of the host port and entry1[207] of the DRS response port). Their
+# hold repair ran on those estimates, so that in the extracted layout a host input path held 31.5 ps of hold slack
+# at FF and missed setup at SS by 1.1 ps (17.1 ps flat, against the slice's mean, which the partitions' registers
+# put about 12 ps after the top's own).
+#
+# Registers that capture a host input and launch no host output take their clock later here: each leaf clock net
+# that drives such registers gets buffers ahead of its leaf buffer, one for each step of the gap between its
+# registers' mean arrival and the top's mean plus the partitions' lead, at most max_stages. Where the leaf also
+# clocks other registers and holds at least min_shared host registers, a copy of the leaf buffer (clock_slew.tcl)
+# takes the host registers, and the buffers go ahead of the copy. Registers that launch a host output are left
+# alone, since their output budget counts from the same mean. Only the new cells move in legalization, and the
+# changed nets are routed again.
+source $::env(ILEX_FLOW)/clock_slew.tcl
+
+proc ilex_host_capture_registers {} {
+  set host_in [get_ports -filter "direction == input" {hreq_* hrsp_*}]
+  set host_out [get_ports -filter "direction == output" {hreq_* hrsp_*}]
+  set capture [dict create]
+  foreach object [get_fanout -from $host_in -endpoints_only -flat] {
+    if {[catch {get_property $object is_port} is_port] || $is_port} continue
+    dict set capture [get_full_name [get_cells -of_objects $object]] 1
+  }
+  foreach object [get_fanin -to $host_out -startpoints_only -flat] {
+    if {[catch {get_property $object is_port} is_port] || $is_port} continue
+    set name [get_full_name [get_cells -of_objects $object]]
+    if {[dict exists $capture $name]} {
+      dict unset capture $name
+    }
+  }
+  return [dict keys $capture]
+}
+
+proc ilex_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell} {
+  set block [ord::get_db_block]
+  set spef $::env(RESULTS_DIR)/5_2_host_clock.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(ILEX_FLOW)/flow.sdc
+  set_propagated_clock [all_clocks]
+
+  # Midway arrivals of every register's clock pin at the slow corner, as the port budgets take them.
+  set arrivals [dict get [::clock_arrival::sinks clk] slow]
+  set mean [::clock_arrival::mean $arrivals]
+  set at [dict create]
+  dict for {pin time} $arrivals {
+    dict set at [get_full_name $pin] $time
+  }
+  set target [expr {$mean + $lead_ps}]
+  puts [format "ILEX host clock: top's mean %.1f ps at SS, target %.1f ps" $mean $target]
+
+  # Leaf nets of the capture-only host registers.
+  set capture [ilex_host_capture_registers]
+  set leaves [dict create]
+  foreach name $capture {
+    set inst [ilex_find_inst $name]
+    if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    dict lappend leaves [[$clk getNet] getName] $name
+  }
+  puts "ILEX host clock: [llength $capture] capture-only host registers on [dict size $leaves] clock nets"
+
+  set edits {}
+  dict for {net_name names} $leaves {
+    set net [$block findNet $net_name]
+    set driver "NULL"
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    set shared [expr {$sinks != [llength $names]}]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || \
+        ($shared && [llength $names] < $min_shared)} {
+      puts "ILEX host clock: $net_name left alone ([llength $names] of its $sinks sinks are capture-only host registers)"
+      continue
+    }
+    set times {}
+    foreach name $names {
+      if {[dict exists $at $name/CLK]} {
+        lappend times [dict get $at $name/CLK]
+      }
+    }
+    if {![llength $times]} continue
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set stages [expr {min($max_stages, int(round(($target - $leaf_mean) / $step_ps)))}]
+    puts [format "ILEX host clock: %s, %d of %d sinks at %.1f ps, %d stages" $net_name [llength $names] $sinks \
+      $leaf_mean [expr {max($stages, 0)}]]
+    if {$stages > 0} {
+      lappend edits [list $driver $stages [expr {$shared ? $names : {}}]]
+    }
+  }
+  if {![llength $edits]} return
+
+  # Every cell keeps its place but the new buffers.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set n 0
+  set rewire {}
+  foreach edit $edits {
+    lassign $edit driver stages names
+    if {[llength $names]} {
+      # A leaf that also clocks other registers keeps them: a copy of its buffer takes the host registers.
+      set loads {}
+      set xs 0.0; set ys 0.0
+      foreach name $names {
+        set inst [ilex_find_inst $name]
+        lappend loads "[$inst getName]/CLK"
+        set box [$inst getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2000.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2000.0}]
+      }
+      set name hostleaf_$n
+      lappend rewire [[$driver findITerm Y] getNet]
+      ilex_clone_leaf $driver $loads $name [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}]
+      set driver [$block findInst $name]
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    lappend rewire [$input getNet]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set name hostclk_$n
+      incr n
+      set buffer [insert_buffer -buffer_cell $buffer_cell \
+        -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # The nets that fed the leaf buffers now end at the new buffers: their old wires go.
+  foreach net $rewire {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  puts "ILEX host clock: $n buffers ahead of [llength $edits] leaf buffers"
+}
