@@ -24,7 +24,9 @@ ORFS_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(THREADS_ilex_dir)
 # The routed top gets the same repair on extracted parasitics as the partitions (tools/hooks/route_repair.tcl).
 # On the crowded routes of the first floorplans every round of it was undone; with the host port's logic in its
 # region the top routes clean in under two minutes, and the repair is back.
-ORFS_ROUTE_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(ROUTE_THREADS_ilex_dir) $(ROUTE_HOOKS)
+# Ahead of it, hooks/route_repair_top.tcl sets the host port registers' clock (flow/ilex_dir/host_clock.tcl).
+ROUTE_HOOKS_ilex_dir := POST_DETAIL_ROUTE_TCL=$(ILEX_ROOT)/tools/hooks/route_repair_top.tcl
+ORFS_ROUTE_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(ROUTE_THREADS_ilex_dir) $(ROUTE_HOOKS_ilex_dir)
 
 .PHONY: synth-ilex_dir place-ilex_dir early-ilex_dir floorplan-check-ilex_dir grt-ilex_dir route-ilex_dir final-ilex_dir
 synth-ilex_dir: $(BUILD_ilex_dir)/synth.v
@@ -71,7 +73,8 @@ $(BUILD_ilex_dir)/ilex_dir.placed.def: $(BUILD_ilex_dir)/synth.v $(wildcard $(IL
 # As at the partitions. The top's GDS holds the partitions' GDS, merged by the flow. The key holds the top's own
 # scripts as well, since its hooks before and after global routing can change without changing the placement.
 $(BUILD_ilex_dir)/grt.key: FORCE $(BUILD_ilex_dir)/ilex_dir.placed.def
-	$(call update_key,$@,$(BUILD_ilex_dir)/ilex_dir.placed.def $(ROUTE_FILES) $(wildcard $(ILEX_ROOT)/flow/ilex_dir/*))
+	$(call update_key,$@,$(BUILD_ilex_dir)/ilex_dir.placed.def $(ROUTE_FILES) $(ILEX_ROOT)/tools/hooks/route_repair_top.tcl \
+		$(wildcard $(ILEX_ROOT)/flow/ilex_dir/*))
 
 $(BUILD_ilex_dir)/grt.done: $(BUILD_ilex_dir)/grt.key
 	$(ORFS_ilex_dir) clean_route clean_finish > /dev/null
