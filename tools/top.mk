@@ -54,7 +54,19 @@ $(BUILD_ilex_dir)/synth.v: $(BUILD_ilex_dir)/synth.key
 	awk -f $(ILEX_ROOT)/tools/cell_counts.awk $@ > $(BUILD_ilex_dir)/synth.cells
 	cat $(BUILD_ilex_dir)/synth.cells
 
-$(BUILD_ilex_dir)/ilex_dir.placed.def: $(BUILD_ilex_dir)/synth.v $(wildcard $(ILEX_ROOT)/flow/ilex_dir/*) $(ILEX_ROOT)/constraints/ilex_dir.func.sdc
+# Placement and the tree are redone when the content of what they read changes: the netlist, the SDC and the
+# scripts up to the tree. The top's scripts for global routing and after are left out, so that a change to them
+# redoes routing alone (grt.key).
+ROUTE_ONLY_ilex_dir := $(addprefix $(ILEX_ROOT)/flow/ilex_dir/,clock_slew.tcl host_clock.tcl post_global_route.tcl \
+	pre_global_route.tcl)
+PLACE_FILES_ilex_dir := $(filter-out $(ROUTE_ONLY_ilex_dir),$(wildcard $(ILEX_ROOT)/flow/ilex_dir/*)) \
+	$(filter-out $(ILEX_ROOT)/flow/common/route_%,$(wildcard $(ILEX_ROOT)/flow/common/*)) \
+	$(ILEX_ROOT)/constraints/ilex_dir.func.sdc
+
+$(BUILD_ilex_dir)/place.key: FORCE $(BUILD_ilex_dir)/synth.v
+	$(call update_key,$@,$(BUILD_ilex_dir)/synth.v $(PLACE_FILES_ilex_dir))
+
+$(BUILD_ilex_dir)/ilex_dir.placed.def: $(BUILD_ilex_dir)/place.key
 	rm -rf $(RESULTS_ilex_dir) $(BUILD_ilex_dir)/orfs/logs $(BUILD_ilex_dir)/orfs/reports $(BUILD_ilex_dir)/orfs/objects
 	mkdir -p $(RESULTS_ilex_dir)
 	cp $(BUILD_ilex_dir)/synth.v $(RESULTS_ilex_dir)/1_2_yosys.v
