@@ -11,15 +11,19 @@
 # that drives such registers gets buffers ahead of its leaf buffer, one for each step of the gap between its
 # registers' mean arrival and the top's mean plus the partitions' lead, at most max_stages. Where the leaf also
 # clocks other registers and holds at least min_shared host registers, a copy of the leaf buffer (clock_slew.tcl)
-# takes the host registers, and the buffers go ahead of the copy. Registers that launch a host output are left
-# alone, since their output budget counts from the same mean. Only the new cells move in legalization, and the
-# changed nets are routed again.
+# takes the host registers, and the buffers go ahead of the copy. Registers that launch a host output keep their
+# leaves, since their output budget counts from the same mean and a stage would use it up; where a group of them
+# behind one clock gate lies more than launch_window_ps early, the gate's first buffer takes the slower threshold
+# voltage (the DRS response port's registers, 22 to 30 ps early in the trial). Only the new cells move in
+# legalization, and the changed nets are routed again.
 source $::env(ILEX_FLOW)/clock_slew.tcl
 
-proc ilex_host_capture_registers {} {
+# Two lists: the registers that capture a host input and launch no host output, and those that launch a host output.
+proc ilex_host_registers {} {
   set host_in [get_ports -filter "direction == input" {hreq_* hrsp_*}]
   set host_out [get_ports -filter "direction == output" {hreq_* hrsp_*}]
   set capture [dict create]
+  set launch [dict create]
   foreach object [get_fanout -from $host_in -endpoints_only -flat] {
     if {[catch {get_property $object is_port} is_port] || $is_port} continue
     dict set capture [get_full_name [get_cells -of_objects $object]] 1
@@ -27,11 +31,43 @@ proc ilex_host_capture_registers {} {
   foreach object [get_fanin -to $host_out -startpoints_only -flat] {
     if {[catch {get_property $object is_port} is_port] || $is_port} continue
     set name [get_full_name [get_cells -of_objects $object]]
+    dict set launch $name 1
     if {[dict exists $capture $name]} {
       dict unset capture $name
     }
   }
-  return [dict keys $capture]
+  return [list [dict keys $capture] [dict keys $launch]]
+}
+
+# The buffer that a clock gate drives, above the register's leaf buffer, or NULL where the register's clock
+# passes no clock gate within eight buffers.
+proc ilex_gated_root {inst} {
+  set iterm [$inst findITerm CLK]
+  set below "NULL"
+  for {set level 0} {$level < 8} {incr level} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return "NULL"
+    }
+    set driver "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $below
+    }
+    if {![string match BUF* $master]} {
+      return "NULL"
+    }
+    set below $driver
+    set iterm [$driver findITerm A]
+  }
+  return "NULL"
 }
 
 proc ilex_find_inst {name} {
@@ -43,7 +79,7 @@ proc ilex_find_inst {name} {
   return $inst
 }
 
-proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell} {
+proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell launch_window_ps} {
   set block [ord::get_db_block]
   set spef $::env(RESULTS_DIR)/5_2_host_clock.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -65,8 +101,36 @@ proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell} {
   set target [expr {$mean + $lead_ps}]
   puts [format "ILEX host clock: top's mean %.1f ps at SS, target %.1f ps" $mean $target]
 
+  lassign [ilex_host_registers] capture launch
+
+  # Registers that launch a host output, behind a clock gate, whose mean arrival lies more than launch_window_ps
+  # before the target: the gate's first buffer takes the regular threshold voltage in place of the low one, a
+  # few picoseconds later on the same footprint and pins, so that its wires stay. A buffer stage would move them
+  # by a whole step, more than their output paths allow.
+  set roots [dict create]
+  foreach name $launch {
+    set inst [ilex_find_inst $name]
+    if {$inst eq "NULL" || ![dict exists $at $name/CLK]} continue
+    set root [ilex_gated_root $inst]
+    if {$root eq "NULL"} continue
+    dict lappend roots [$root getName] [dict get $at $name/CLK]
+  }
+  dict for {root_name times} $roots {
+    set root [$block findInst $root_name]
+    set master [[$root getMaster] getName]
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set slower [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]
+    if {$target - $group_mean > $launch_window_ps && $slower ne $master} {
+      $root swapMaster [[ord::get_db] findMaster $slower]
+      puts [format "ILEX host clock: %s, %d launching host registers at %.1f ps, %s to %s" $root_name \
+        [llength $times] $group_mean $master $slower]
+    } else {
+      puts [format "ILEX host clock: %s, %d launching host registers at %.1f ps, left alone" $root_name \
+        [llength $times] $group_mean]
+    }
+  }
+
   # Leaf nets of the capture-only host registers.
-  set capture [ilex_host_capture_registers]
   set leaves [dict create]
   foreach name $capture {
     set inst [ilex_find_inst $name]
@@ -156,7 +220,7 @@ proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell} {
       incr n
       set buffer [insert_buffer -buffer_cell $buffer_cell \
         -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] -location [list $x $y] \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name net_$name]
       [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
     }
   }
