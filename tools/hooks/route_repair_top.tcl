@@ -1,5 +1,5 @@
 # ROUTED TIMING REPAIR AT THE TOP
 # The host port registers' clock first (flow/ilex_dir/host_clock.tcl), then the routed repair of every level.
 source $::env(ILEX_FLOW)/host_clock.tcl
-ilex_align_host_clock 12 30 2 4 BUFx2_ASAP7_75t_R
+ilex_align_host_clock 12 30 2 4 BUFx2_ASAP7_75t_R 20
 source [file join [file dirname [info script]] route_repair.tcl]
