@@ -14,7 +14,8 @@
 # takes the host registers, and the buffers go ahead of the copy. Registers that launch a host output keep their
 # leaves, since their output budget counts from the same mean and a stage would use it up; where a group of them
 # behind one clock gate lies more than launch_window_ps early, the gate's first buffer takes the slower threshold
-# voltage (the DRS response port's registers, 22 to 30 ps early in the trial). Only the new cells move in
+# voltage (the DRS response port's entries, 22 to 30 ps early in the trial), and so does the leaf buffer of such a
+# group without a gate (its read selects, 20 to 32 ps early once the entries had moved). Only the new cells move in
 # legalization, and the changed nets are routed again.
 source $::env(ILEX_FLOW)/clock_slew.tcl
 
@@ -79,6 +80,20 @@ proc ilex_find_inst {name} {
   return $inst
 }
 
+# The buffer that drives the register's clock pin, or NULL.
+proc ilex_leaf_buffer {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "NULL"
+  }
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+      return [$candidate getInst]
+    }
+  }
+  return "NULL"
+}
+
 proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell launch_window_ps} {
   set block [ord::get_db_block]
   set spef $::env(RESULTS_DIR)/5_2_host_clock.spef
@@ -103,8 +118,8 @@ proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell la
 
   lassign [ilex_host_registers] capture launch
 
-  # Registers that launch a host output, behind a clock gate, whose mean arrival lies more than launch_window_ps
-  # before the target: the gate's first buffer takes the regular threshold voltage in place of the low one, a
+  # Registers that launch a host output, grouped by the first buffer below their clock gate or else by their leaf
+  # buffer, whose mean arrival lies more than launch_window_ps before the target: that buffer takes the regular threshold voltage in place of the low one, a
   # few picoseconds later on the same footprint and pins, so that its wires stay. A buffer stage would move them
   # by a whole step, more than their output paths allow.
   set roots [dict create]
@@ -112,6 +127,10 @@ proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell la
     set inst [ilex_find_inst $name]
     if {$inst eq "NULL" || ![dict exists $at $name/CLK]} continue
     set root [ilex_gated_root $inst]
+    if {$root eq "NULL"} {
+      # No clock gate: the register's own leaf buffer.
+      set root [ilex_leaf_buffer $inst]
+    }
     if {$root eq "NULL"} continue
     dict lappend roots [$root getName] [dict get $at $name/CLK]
   }
