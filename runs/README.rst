@@ -439,6 +439,24 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 14,112 um2
+   * - ``ilex_dir_route_13``
+     - top
+     - final, extracted, routed repair, host port registers' clock toward the slice's mean
+     - +6.1 (flow), -8.2 (flat)
+     - 0
+     - +10.4
+     -
+     - 0 router violations
+     - 14,125 um2
+   * - ``ilex_dir_signoff_5``
+     - top
+     - whole sign-off, SIGNOFF PASS, 29 passed
+     - 7.9
+     -
+     - 10.1
+     -
+     - pass
+     - 14,125 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -450,6 +468,7 @@ whole sign-off in ``ilex_dir_signoff_2``. With the partitions' port cells at the
 trials), ``flat_timing_route_10`` (flat timing and every own check) and the top's whole sign-off in
 ``ilex_dir_signoff_3``. With copies of the top's leaf clock buffers against clock slew: ``ilex_dir_route_11`` (with
 its trials and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_4``; the same layout with the copies' names mended and a partial sign-off
-in ``ilex_dir_route_12``.
+in ``ilex_dir_route_12``. With the host port registers' clock moved toward the slice's mean: ``ilex_dir_route_13``
+(with its trial and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_5``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
