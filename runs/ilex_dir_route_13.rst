@@ -78,3 +78,9 @@ and extracted parasitics of the three levels):
 - Paths across the partition edges at SS, worst slack: into a bank 46.6 ps, into the snoop engine 5.3 ps, out of a
   bank 16.2 ps, out of the snoop engine 20.6 ps; hold at FF 35 ps or more. The partitions' port budgets stay open as
   before (up to 592.9 ps over).
+
+Tried and not kept: a step after the host clock step that takes one BUFx2 out of the hold padding on host input paths
+whose setup slack at the top is under 19 ps where the endpoint's hold slack is at least 22 ps. In a session of its
+own on this layout it found 116 such endpoints with 21 to 27 ps of hold (flat hold at FF on ``port_data[7]``: 30.3 ps),
+but inside the route step it found none, twice, and we did not find why in the time left. It is not in the flow,
+and the flat setup miss stays open.
