@@ -83,5 +83,4 @@ Tried and not kept: a step after the host clock step that takes one BUFx2 out of
 whose setup slack at the top is under 19 ps where the endpoint's hold slack is at least 22 ps. In a session of its
 own on this layout it found 116 such endpoints with 21 to 27 ps of hold (flat hold at FF on ``port_data[7]``: 30.3 ps),
 but inside the route step it found none in three runs, the last with the clocks set propagated again, and we did
-not find why in the time left. It is not in the flow,
-and the flat setup miss stays open.
+not find why in the time left. It is not in the flow, and the flat setup miss stays open.
