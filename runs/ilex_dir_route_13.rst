@@ -82,5 +82,5 @@ and extracted parasitics of the three levels):
 Tried and not kept: a step after the host clock step that takes one BUFx2 out of the hold padding on host input paths
 whose setup slack at the top is under 19 ps where the endpoint's hold slack is at least 22 ps. In a session of its
 own on this layout it found 116 such endpoints with 21 to 27 ps of hold (flat hold at FF on ``port_data[7]``: 30.3 ps),
-but inside the route step it found none in three runs, the last with the clocks set propagated again, and we did
-not find why in the time left. It is not in the flow, and the flat setup miss stays open.
+but inside the route step it found none in four runs, with the clocks set propagated again and then with the SDC
+read again just ahead of the search, and we did not find why in the time left. It is not in the flow, and the flat setup miss stays open.
