@@ -105,6 +105,18 @@ Every message is checked as it crosses the pins:
 - Response merge. Rejected reads compete at ``hrsp_`` with a run of 384 served responses whose Cmps are all in, and each
   must be answered within 40 cycles of being queued at ``hreq_``. The bound is ours, not the specification's. It would
   catch a merge that lets served data starve rejected reads.
+- Victim choice. Twelve misses in turn into a full set of bank 0 must not all evict the same way. A miss takes the lowest
+  invalid way, so the new line lands in the way just freed and the bench can follow which way each eviction chose. A
+  victim LFSR that never advances would pick the same way every time.
+- Job slots. Every job slot of every bank runs a recall for an upgrade from S, whose reader already holds the line. The
+  recalled group is snooped exactly once before the MemRd, and a later BISnpInv snoops the reader alone. Every slot also
+  runs a BISnpInv of a modified line, and the 64 dirty answers reach ``snp_rsp_`` in one run while the writebacks read
+  the dirty buffer. The idle bit must come back in the flush that follows.
+- Completion order. With every job slot of bank 3 busy and ``m2s_birsp_ready`` high in one cycle of ten, a finished
+  BISnp job (its last answer transferred) may be passed by at most 28 BIRsps of other jobs of the bank. The bound is
+  ours: one round of the other fifteen slots and the BIRsps already on their way.
+- Wait table. With every job slot of bank 0 held and seven BISnps from the queue waiting for a slot, a BISnp released by
+  an early conflict waits in the last entry of the wait table and must still snoop the upgrading group.
 - Registers. Reset values, read-back, ``pslverr`` on unmapped and misaligned offsets and on core registers during a
   core reset, writes to read-only registers that change nothing, the window bit of ``STATUS``, ``ECC_LOG`` and
   ``ECC_COUNTn``. The idle bit of ``STATUS`` is clear while one bank's BIRsps wait for ``m2s_birsp_ready`` and is set
@@ -156,15 +168,18 @@ Runs
        response and snoop its group, with one BIConflict a line. In the second, every read has its Cmp and waits at
        ``hrsp_``, and a BISnpInv of each line must send no BIConflict and snoop nothing before the read's response.
        In the third, a second read of a line must send no MemRd while the first is held, with the first reads placed
-       in ever higher entries (halves of the free entries, down to five a bank).
+       in ever higher entries (halves of the free entries, down to five a bank). Then every job slot of every bank
+       holds a recall for an upgrade from S, and a BISnp released by an early conflict waits in the last entry of
+       bank 0's wait table while every job slot of the bank is held.
    * - ``+test=full_set``
      - A flush that starts while a snoop job holds the last line read into bank 0's full set 0 transient. ``STATUS``
        must show the flush running until the job completes, then idle, with no line of the set held. Then a full set
        with reads in flight to seven and then all eight ways, a replayed read that sends its MemRd in each
        of six cycles around the match of a read of another line of its full set, and an eviction-heavy stream in bank
-       0 while reads to the other banks must keep flowing at 0.5 a cycle or more. Before the eviction stream, every
-       tracker entry of every bank is filled with a read that the device holds, each held read meets a BISnp, one more
-       read a bank waits, and the device then answers them all while rejected reads compete at ``hrsp_``.
+       0 while reads to the other banks must keep flowing at 0.5 a cycle or more. Twelve misses into a full set of bank
+       0 must not all evict the same way. Before the eviction stream, every tracker entry of every bank is filled with a
+       read that the device holds, each held read meets a BISnp, one more read a bank waits, and the device then
+       answers them all while rejected reads compete at ``hrsp_``.
    * - ``+test=ecc``
      - Single errors injected in each way of a full set, then a miss and a hit in the set, with the miss latency and
        ``ECC_LOG``. A double error, the all-group snoop of the lost line, and reads into the poisoned set. The double
@@ -192,7 +207,9 @@ Runs
        together in each ``pclk`` cycle of a configuration write, with a register access in the first cycle after each.
    * - ``+test=backpressure``
      - Ready toggled every cycle on all five output channels, then random ready with every output held off 180 cycles
-       in every 500.
+       in every 500. Then a BISnpInv of a modified line in every job slot of every bank, with the snoop answers held
+       back and sent in one run, and a stream of BISnpCur that keeps every job slot of bank 3 busy while
+       ``m2s_birsp_ready`` is high in one cycle of ten.
    * - ``+test=random +seed=N``
      - Random knobs per seed: load, RdOwn share, dirty rate, pool size, bad groups, ack-first share, device delays and
        ready rates, with long stalls on even seeds.
@@ -255,6 +272,10 @@ Not checked
 - Exact replay counts, which way a line lands in, and the specification's agreement within 16 operations a bank.
 - The directory state behind a BISnp in the random runs, beyond what coherence, the opcode rules and the snoop opcodes
   imply. The exact outcome is checked only in directed phases.
+- ECC errors in bits other than 0 and 1 of an entry. ``INJECT`` flips only those two, so the correction of the other
+  positions is never exercised at the pins.
+- The order in which the snoop engine finishes BISnp jobs and evictions that are ready in the same cycle. It only
+  delays a BIRsp by a run of eviction completions, and the specification gives no bound for a BISnp that needs a snoop.
 - Response order across lines. The slice answers reads in DRS order once each Cmp is in, so a read can wait behind the
   DRS of another line whose Cmp is late. The interface allows any order, so the full-set phases time a read by its
   MemRd, not by its response.

@@ -1328,6 +1328,8 @@ module ilex_tb;
     late_conflict_every_entry(depth);
     held_response_every_entry(depth);
     second_read_every_entry(depth);
+    recall_every_slot();
+    spare_table_entry();
     flush_and_idle("conflicts");
   endtask
 
@@ -1484,6 +1486,110 @@ module ilex_tb;
     end
   endtask
 
+  // RECALL IN EVERY JOB SLOT
+  // Two groups hold each line S, and an upgrade by one recalls it from the other. The snoop engine holds every
+  // recall until all sixteen slots of every bank are taken, so each slot completes one. The completion must leave
+  // only the reader named, so the recalled group is snooped exactly once and a later BISnpInv snoops the reader alone.
+  task automatic recall_every_slot();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 memrd_at;
+    longint                 birsp_at;
+    int                     recalls;
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr = line_at(bank, 200 + slot, 12);
+        read_line(slot, HREQ_RDSHARED, addr);
+        read_line(slot + 8, HREQ_RDSHARED, addr);
+      end
+    end
+    drain("recall every slot");
+    clear_logs();
+    snp_req_hold   = 1;
+    stall_expected = 1;
+    start          = cycle;
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line(slot + 8, HREQ_RDOWN, line_at(bank, 200 + slot, 12));
+    end
+    while (read_requests.size() > 0 && cycle - start < 2000) @(posedge clk);
+    wait_cycles(100);
+    snp_req_hold   = 0;
+    stall_expected = 0;
+    drain("recall every slot");
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr     = line_at(bank, 200 + slot, 12);
+        memrd_at = find_log(LOG_MEMRD, addr, start);
+        recalls  = 0;
+        foreach (snoop_log[i]) begin
+          if (snoop_log[i].addr == addr && snoop_log[i].cycle <= memrd_at) begin
+            recalls++;
+            if (snoop_log[i].target != GROUPS'(1) << slot) begin
+              fail("recall every slot", $sformatf("recall of %h for the upgrade of group %0d snooped %h, expected group %0d alone",
+                                                  addr, slot + 8, snoop_log[i].target, slot));
+            end
+          end
+        end
+        if (memrd_at < 0 || recalls != 1) begin
+          fail("recall every slot", $sformatf("upgrade of %h by group %0d sent its MemRd after %0d recalls, expected one",
+                                              addr, slot + 8, recalls));
+        end
+      end
+    end
+    start = cycle;
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) send_bisnp(BISNP_INV, line_at(bank, 200 + slot, 12), BIRSP_I);
+    end
+    drain("recall every slot");
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr     = line_at(bank, 200 + slot, 12);
+        birsp_at = find_log(LOG_BIRSP, addr, start);
+        if (snoop_targets(addr, start, birsp_at) != GROUPS'(1) << (slot + 8)) begin
+          fail("recall every slot", $sformatf("BISnpInv of %h after the upgrade snooped %h, expected group %0d alone", addr,
+                                              snoop_targets(addr, start, birsp_at), slot + 8));
+        end
+      end
+    end
+  endtask
+
+  // SPARE ENTRY OF THE WAIT TABLE
+  // Sixteen held snoops take every job slot of bank 0, and seven BISnps that need a job fill the wait table as far
+  // as BISnps from the queue may. An upgrade's BISnpInv then meets an early conflict, and its replay must wait for a
+  // slot in the last entry.
+  task automatic spare_table_entry();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    longint                 birsp_at;
+    for (int i = 0; i < JOBS_PER_BANK; i++) read_line(20, HREQ_RDSHARED, line_at(0, 140 + i, 9));
+    for (int k = 0; k < 7; k++) read_line(21, HREQ_RDSHARED, line_at(0, 170 + k, 9));
+    addr = line_at(0, 190, 9);
+    read_line(5, HREQ_RDSHARED, addr);
+    drain("spare entry");
+    snp_req_hold   = 1;
+    stall_expected = 1;
+    start          = cycle;
+    for (int i = 0; i < JOBS_PER_BANK; i++) send_bisnp(BISNP_INV, line_at(0, 140 + i, 9), BIRSP_I);
+    wait_cycles(100);
+    for (int k = 0; k < 7; k++) send_bisnp(BISNP_INV, line_at(0, 170 + k, 9), BIRSP_I);
+    wait_cycles(100);
+    line_serve_delay[addr] = 2000;
+    read_line(5, HREQ_RDOWN, addr);
+    wait_log(LOG_MEMRD, addr, start, 300, "spare entry", at);
+    send_bisnp(BISNP_INV, addr, BIRSP_I);
+    wait_log(LOG_CONFLICT, addr, start, 300, "spare entry", at);
+    wait_cycles(100);
+    snp_req_hold   = 0;
+    stall_expected = 0;
+    wait_log(LOG_BIRSP, addr, start, 2000, "spare entry", birsp_at);
+    if (!snoop_targets(addr, start, birsp_at)[5]) begin
+      fail("spare entry", "group 5 held S before its upgrade and was not snooped by the BISnpInv that waited for a slot");
+    end
+    drain("spare entry");
+    line_serve_delay.delete(addr);
+  endtask
+
   // TRACKER FULL IN EVERY BANK
   // The device serves nothing until every entry of every bank holds a read, so each tracker index is used.
   task automatic fill_trackers();
@@ -1610,6 +1716,115 @@ module ilex_tb;
     write_register(REG_CTRL, 1);
   endtask
 
+  // VICTIM CHOICE
+  // Twelve misses in turn into a full set of bank 0, each evicting one way. A miss takes the lowest invalid way, so
+  // the new line lands in the way just freed, and the bench can follow which way each eviction chose.
+  task automatic victim_choice();
+    logic [LINE_ADDR_W-1:0] way_line [WAYS];
+    logic [LINE_ADDR_W-1:0] addr;
+    int                     evictions [WAYS];
+    int                     chosen;
+    longint                 start;
+    longint                 at;
+    for (int way = 0; way < WAYS; way++) begin
+      way_line[way]  = line_at(0, 230, 30 + way);
+      evictions[way] = 0;
+      read_line(way, HREQ_RDSHARED, way_line[way]);
+      drain("victim fill");
+    end
+    for (int i = 0; i < 12; i++) begin
+      addr  = line_at(0, 230, 40 + i);
+      start = cycle;
+      read_line(8 + i, HREQ_RDSHARED, addr);
+      wait_log(LOG_MEMRD, addr, start, 500, "victim choice", at);
+      chosen = -1;
+      foreach (snoop_log[k]) begin
+        if (snoop_log[k].cycle >= start && snoop_log[k].cycle <= at) begin
+          for (int way = 0; way < WAYS; way++) if (snoop_log[k].addr == way_line[way]) chosen = way;
+        end
+      end
+      if (chosen < 0) begin
+        fail("victim choice", $sformatf("miss of %h into a full set sent its MemRd without evicting a line of the set", addr));
+      end else begin
+        evictions[chosen]++;
+        way_line[chosen] = addr;
+      end
+      drain("victim choice");
+    end
+    chosen = 0;
+    foreach (evictions[way]) if (evictions[way] > 0) chosen++;
+    if (chosen < 2) fail("victim choice", "twelve evictions from one full set all took the same way");
+  endtask
+
+  // READS IN FLIGHT IN EVERY TRACKER ENTRY
+  // Ten full sets a bank have a read in flight to every way, held in consecutive tracker entries, and a miss into
+  // each set must wait until one of them is answered. The device serves the sets one after another, so the misses
+  // of later sets find free entries in time. The second pass moves the reads four entries up, behind reads of other
+  // lines that hold the lowest entries until every read in flight has its entry.
+  task automatic inflight_every_entry();
+    int                     depth;
+    int                     sets;
+    int                     shift;
+    int                     first_set;
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 answered;
+    longint                 at;
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 84;
+    sets = depth / WAYS;
+    for (int pass = 0; pass < 2; pass++) begin
+      shift     = pass * (depth - sets * WAYS);
+      first_set = 160 + 16 * pass;
+      for (int set = 0; set < sets; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          for (int bank = 0; bank < BANKS; bank++) read_line(way, HREQ_RDSHARED, line_at(bank, first_set + set, 60 + way));
+        end
+      end
+      drain("in flight every entry");
+      clear_logs();
+      stall_expected = 1;
+      start          = cycle;
+      for (int i = 0; i < shift; i++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          addr = line_at(bank, 192 + i, 60 + pass);
+          line_serve_delay[addr] = 450;
+          read_line(20, HREQ_RDSHARED, addr);
+        end
+      end
+      for (int set = 0; set < sets; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            addr = line_at(bank, first_set + set, 60 + way);
+            line_serve_delay[addr] = 700 + 200 * set;
+            read_line(8 + way, HREQ_RDSHARED, addr);
+          end
+        end
+      end
+      for (int set = 0; set < sets; set++) begin
+        for (int bank = 0; bank < BANKS; bank++) read_line(21, HREQ_RDSHARED, line_at(bank, first_set + set, 80));
+      end
+      drain("in flight every entry", 6000);
+      stall_expected = 0;
+      for (int set = 0; set < sets; set++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          answered = -1;
+          for (int way = 0; way < WAYS; way++) begin
+            at = find_log(LOG_HRSP, line_at(bank, first_set + set, 60 + way), start);
+            if (at >= 0 && (answered < 0 || at < answered)) answered = at;
+          end
+          for (int way = 0; way < WAYS; way++) begin
+            at = find_log(LOG_SNOOP, line_at(bank, first_set + set, 60 + way), start);
+            if (at >= 0 && at < answered) begin
+              fail("O3 every entry", $sformatf("way of %h evicted while every way of its set in bank %0d had a read in flight",
+                                               line_at(bank, first_set + set, 60 + way), bank));
+            end
+          end
+        end
+      end
+      line_serve_delay.delete();
+    end
+  endtask
+
   // TEST: FULL SETS AND EVICTIONS (O3, O4)
   task automatic test_full_set();
     int                     depth;
@@ -1665,6 +1880,8 @@ module ilex_tb;
       fail("O3 eight ways", "a read to a full set with every way in flight sent its MemRd before any way was free");
     end
     for (int i = 0; i < 10; i++) line_cmp_delay.delete(ways[i]);
+    victim_choice();
+    inflight_every_entry();
 
     // P1: a replayed read sends its MemRd as a read of another line of the full set is matched
     stall_expected = 1;
@@ -2230,6 +2447,78 @@ module ilex_tb;
     flush_and_idle("resets");
   endtask
 
+  // COMPLETION ORDER IN ONE BANK
+  // A stream of BISnpCur to lines that groups hold exclusive keeps every job slot of bank 3 busy, while
+  // m2s_birsp_ready is high in one cycle of ten, so finished jobs wait for their BIRsp credit. A finished job must
+  // not be passed by the jobs of the other fifteen slots over and over. The bound allows one round of the other
+  // slots and the BIRsps already on their way, and is ours, not the specification's.
+  task automatic completion_order();
+    logic [LINE_ADDR_W-1:0] held [$];
+    drop_percent  = 0;
+    write_percent = 0;
+    write_register(REG_CTRL, 1);
+    for (int set = 240; set < 256; set++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        held.push_back(line_at(3, set, 16 + tag));
+        read_line((set + 5 * tag) % GROUPS, HREQ_RDOWN, held[held.size() - 1]);
+      end
+    end
+    drain("completion order");
+    fair_bank        = 3;
+    ready_percent[4] = 10;
+    for (int round = 0; round < 2; round++) begin
+      foreach (held[i]) send_bisnp(BISNP_CUR, held[i], BIRSP_E);
+    end
+    drain("completion order", 8000);
+    $display("bench: completion order, a finished job of bank 3 passed by at most %0d others", fair_worst);
+    fair_bank        = -1;
+    ready_percent[4] = 100;
+  endtask
+
+  // DIRTY SNOOP IN EVERY JOB SLOT
+  // Every job slot of every bank snoops a modified line, and the answers are held back until all 64 snoops are out,
+  // so that they reach snp_rsp_ in one run while the writebacks read the dirty buffer. Each BISnpInv takes its line
+  // out of the directory, so the flush that follows has nothing to snoop and the idle bit must come back.
+  task automatic dirty_every_slot();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 jobs_before;
+    int                     group;
+    drop_percent  = 0;
+    write_percent = 0;
+    write_register(REG_CTRL, 1);
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line((slot + 3 * bank) % GROUPS, HREQ_RDOWN, line_at(bank, 220 + slot, 14));
+    end
+    drain("dirty snoops");
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        addr  = line_at(bank, 220 + slot, 14);
+        group = (slot + 3 * bank) % GROUPS;
+        if (lines.exists(addr) && lines[addr].owner == group + 1) begin
+          lines[addr].truth     = fresh_line(addr, group);
+          lines[addr].truth_set = 1;
+          lines[addr].dirty     = 1;
+        end
+      end
+    end
+    snp_rsp_hold   = 1;
+    stall_expected = 1;
+    start          = cycle;
+    jobs_before    = count_jobs;
+    for (int slot = 0; slot < JOBS_PER_BANK; slot++) begin
+      for (int bank = 0; bank < BANKS; bank++) send_bisnp(BISNP_INV, line_at(bank, 220 + slot, 14), BIRSP_I);
+    end
+    while (count_jobs - jobs_before < JOBS && cycle - start < 3000) @(posedge clk);
+    if (count_jobs - jobs_before != JOBS) begin
+      fail("dirty snoops", $sformatf("%0d snoops for %0d BISnpInvs of modified lines", count_jobs - jobs_before, JOBS));
+    end
+    wait_cycles(20);
+    snp_rsp_hold   = 0;
+    stall_expected = 0;
+    drain("dirty snoops");
+  endtask
+
   // TEST: BACK-PRESSURE ON EVERY OUTPUT CHANNEL (R5)
   task automatic test_backpressure();
     startup(16, 6);
@@ -2248,6 +2537,10 @@ module ilex_tb;
     ready_percent  = '{100, 100, 100, 100, 100};
     drain("back-pressure");
     flush_and_idle("back-pressure");
+    dirty_every_slot();
+    flush_and_idle("dirty snoops");
+    completion_order();
+    flush_and_idle("completion order");
   endtask
 
   // TEST: RANDOM MIX

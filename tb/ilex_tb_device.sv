@@ -354,6 +354,20 @@ module ilex_tb_device
       end
     end
 
+    // Completion order between the slots of a bank
+    if (bisnp.job >= 0) begin
+      if (fair_bank == int'(bank_of(addr)) && bisnp.passed_from >= 0 &&
+          job_birsps[bank_of(addr)] - bisnp.passed_from > fair_worst) begin
+        fair_worst = job_birsps[bank_of(addr)] - bisnp.passed_from;
+      end
+      if (fair_bank == int'(bank_of(addr)) && bisnp.passed_from >= 0 &&
+          job_birsps[bank_of(addr)] - bisnp.passed_from > fair_limit) begin
+        fail("completion order", $sformatf("%s for %h came after %0d other job BIRsps of bank %0d that completed later than its snoop job %0d",
+                                           name, addr, job_birsps[bank_of(addr)] - bisnp.passed_from, bank_of(addr), bisnp.job));
+      end
+      job_birsps[bank_of(addr)]++;
+    end
+
     granted[addr] = opcode == BIRSP_I ? 2'd0 : opcode == BIRSP_S ? 2'd1 : 2'd2;
     bisnps[tag].busy = 0;
     bisnps_busy--;
@@ -385,6 +399,7 @@ module ilex_tb_device
     bisnps[tag].expected = request.expected;
     bisnps[tag].latency = -1;
     bisnps[tag].job     = -1;
+    bisnps[tag].passed_from = -1;
     bisnps_busy++;
     next_bisnp       = request;
     next_bisnp_valid = 1;

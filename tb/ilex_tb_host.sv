@@ -392,6 +392,10 @@ module ilex_tb_host
       dirty_pending[response.addr].push_back(response.data);
       jobs[response.id].dirty_open++;
     end
+    if (jobs[response.id].responses == 0 && !response.dirty && jobs[response.id].dirty_open == 0 &&
+        jobs[response.id].bisnp >= 0 && bisnps[jobs[response.id].bisnp].busy) begin
+      bisnps[jobs[response.id].bisnp].passed_from = job_birsps[bank_of(response.addr)];
+    end
   endfunction
 
   function automatic void next_snoop_response();
@@ -457,7 +461,7 @@ module ilex_tb_host
       end
     end
 
-    if (!next_snp_rsp_valid) next_snoop_response();
+    if (!next_snp_rsp_valid && !snp_rsp_hold) next_snoop_response();
 
     next_hrsp_ready    = !hrsp_hold && ready_draw(0);
     next_snp_req_ready = !snp_req_hold && ready_draw(1);

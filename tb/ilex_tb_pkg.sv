@@ -289,6 +289,7 @@ package ilex_tb_pkg;
     int                   expected;        // expected BIRsp opcode, -1 for any allowed
     int                   latency;       // cycles from the transfer to the first valid BIRsp edge
     int                   job;           // snoop job taken to answer it, -1 for none
+    longint               passed_from;   // its bank's job BIRsps counted when its job took its last response, -1 before
   } bisnp_t;
 
   typedef struct {
@@ -382,6 +383,11 @@ package ilex_tb_pkg;
   int stall_length      = 0;       // ... for this long
   bit hrsp_hold         = 0;       // directed tests hold hrsp_ready low
   bit snp_req_hold      = 0;
+  bit snp_rsp_hold      = 0;       // snoop responses are held back while set
+  int fair_bank         = -1;      // bank whose answered snoop jobs are held to the completion bound
+  int fair_limit        = 28;
+  longint fair_worst    = 0;
+  longint job_birsps [BANKS] = '{default: 0};   // BIRsps of BISnps answered by a snoop job, per bank
   bit birsp_hold        = 0;
   bit device_hold       = 0;       // device serves no MemRd while set
 
