@@ -469,6 +469,7 @@ trials), ``flat_timing_route_10`` (flat timing and every own check) and the top'
 ``ilex_dir_signoff_3``. With copies of the top's leaf clock buffers against clock slew: ``ilex_dir_route_11`` (with
 its trials and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_4``; the same layout with the copies' names mended and a partial sign-off
 in ``ilex_dir_route_12``. With the host port registers' clock moved toward the slice's mean: ``ilex_dir_route_13``
-(with its trial and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_5``.
+(with its trial and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_5``. The stronger bench's
+mutant runs at each level are in ``mutants_second``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
