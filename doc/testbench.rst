@@ -105,6 +105,12 @@ Every message is checked as it crosses the pins:
 - Response merge. Rejected reads compete at ``hrsp_`` with a run of 384 served responses whose Cmps are all in, and each
   must be answered within 40 cycles of being queued at ``hreq_``. The bound is ours, not the specification's. It would
   catch a merge that lets served data starve rejected reads.
+- Ways in flight in every tracker entry. Ten full sets a bank have a read in flight to every way, held in consecutive
+  tracker entries and served one set after another, and a miss into each set must evict nothing before one of those
+  reads is answered. A second pass moves the reads four entries up, so that every entry holds such a read once.
+- Waits on a set in every tracker entry. A read that the device holds for 3,000 cycles keeps entry 0 of every bank,
+  and the other entries fill with misses into a set whose eight ways are transient under held snoops. Every miss must
+  send its MemRd before the held read is answered, since only the completion updates of its set can release it.
 - Victim choice. Twelve misses in turn into a full set of bank 0 must not all evict the same way. A miss takes the lowest
   invalid way, so the new line lands in the way just freed and the bench can follow which way each eviction chose. A
   victim LFSR that never advances would pick the same way every time.
@@ -174,12 +180,14 @@ Runs
    * - ``+test=full_set``
      - A flush that starts while a snoop job holds the last line read into bank 0's full set 0 transient. ``STATUS``
        must show the flush running until the job completes, then idle, with no line of the set held. Then a full set
-       with reads in flight to seven and then all eight ways, a replayed read that sends its MemRd in each
-       of six cycles around the match of a read of another line of its full set, and an eviction-heavy stream in bank
-       0 while reads to the other banks must keep flowing at 0.5 a cycle or more. Twelve misses into a full set of bank
-       0 must not all evict the same way. Before the eviction stream, every tracker entry of every bank is filled with a
-       read that the device holds, each held read meets a BISnp, one more read a bank waits, and the device then
-       answers them all while rejected reads compete at ``hrsp_``.
+       with reads in flight to seven and then all eight ways, twelve misses into a full set of bank 0 that must not all
+       evict the same way, and in every tracker entry of every bank in turn a read in flight to a way of a full set
+       whose miss must wait, and a miss that waits on a set of transient ways while entry 0 is held. Then a replayed
+       read that sends its MemRd in each of six cycles around the match of a read of another line of its full set,
+       and an eviction-heavy stream in bank 0 while reads to the other banks must keep flowing at 0.5 a cycle or more.
+       Before the eviction stream, every tracker entry of every bank is filled with a read that the device holds, each
+       held read meets a BISnp, one more read a bank waits, and the device then answers them all while rejected reads
+       compete at ``hrsp_``.
    * - ``+test=ecc``
      - Single errors injected in each way of a full set, then a miss and a hit in the set, with the miss latency and
        ``ECC_LOG``. A double error, the all-group snoop of the lost line, and reads into the poisoned set. The double

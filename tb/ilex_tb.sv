@@ -1825,6 +1825,53 @@ module ilex_tb;
     end
   endtask
 
+  // WAIT ON A SET IN EVERY TRACKER ENTRY
+  // A read that the device holds keeps tracker entry 0 of every bank. The other entries fill with misses into a set
+  // whose eight ways are transient under held snoops, so every miss waits on its set. The completions of the snoops,
+  // and of the evictions that follow, must release them all while entry 0 is still held, since no entry of the bank
+  // retires in the meantime that a wait on the set could mistake for its event.
+  task automatic wait_set_every_entry();
+    int                     depth;
+    logic [LINE_ADDR_W-1:0] held [BANKS];
+    longint                 start;
+    longint                 served;
+    if (!$value$plusargs("tracker_depth=%d", depth)) depth = 84;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line(way, HREQ_RDOWN, line_at(bank, 232, 70 + way));
+    end
+    drain("wait on a set");
+    clear_logs();
+    stall_expected = 1;
+    start          = cycle;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      held[bank] = line_at(bank, 233, 70);
+      line_serve_delay[held[bank]] = 3000;
+      read_line(20, HREQ_RDSHARED, held[bank]);
+    end
+    wait_memrds(BANKS, 200, "wait on a set");
+    snp_req_hold = 1;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int bank = 0; bank < BANKS; bank++) send_bisnp(BISNP_DATA, line_at(bank, 232, 70 + way), BIRSP_S);
+    end
+    wait_cycles(100);
+    for (int i = 1; i < depth; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) read_line((8 + i) % GROUPS, HREQ_RDSHARED, line_at(bank, 232, i < 60 ? i : i + 20));
+    end
+    while (read_requests.size() > 0 && cycle - start < 2000) @(posedge clk);
+    wait_cycles(50);
+    snp_req_hold = 0;
+    while (memrd_log.size() < BANKS * depth && find_log(LOG_HRSP, held[0], start) < 0) @(posedge clk);
+    served = memrd_log.size();
+    $display("bench: wait on a set, %0d MemRds %0d cycles after the release", served, cycle - start);
+    if (served != BANKS * depth) begin
+      fail("wait on a set", $sformatf("%0d of %0d reads waiting on their set sent their MemRd before tracker entry 0 was free",
+                                      served - BANKS, BANKS * (depth - 1)));
+    end
+    drain("wait on a set", 6000);
+    stall_expected = 0;
+    line_serve_delay.delete();
+  endtask
+
   // TEST: FULL SETS AND EVICTIONS (O3, O4)
   task automatic test_full_set();
     int                     depth;
@@ -1882,6 +1929,7 @@ module ilex_tb;
     for (int i = 0; i < 10; i++) line_cmp_delay.delete(ways[i]);
     victim_choice();
     inflight_every_entry();
+    wait_set_every_entry();
 
     // P1: a replayed read sends its MemRd as a read of another line of the full set is matched
     stall_expected = 1;
