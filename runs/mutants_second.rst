@@ -19,8 +19,8 @@ committed bench:
      - Still alive
    * - top (``mut_top``)
      - 26 of 30, 18 of 20
-     - 27 of 30, 18 of 20
-     - 3, 11, 16 (all); 100, 108 (control)
+     - 27 of 30, 19 of 20
+     - 3, 11, 16 (all); 100 (control)
    * - bank (``mut_bank``)
      - 26 of 30 (3 proved equivalent), 17 of 20
      - 26 of 30 (3 proved equivalent), 18 of 20
@@ -32,13 +32,17 @@ committed bench:
 
 ::
 
-   top    mutants pass  90 % (at least 85), 27 of 30 caught; 90 % (at least 70), 18 of 20 caught
+   top    mutants pass  90 % (at least 85), 27 of 30 caught; 95 % (at least 70), 19 of 20 caught
    bank   mutants pass  86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent); 90 % (at least 70), 18 of 20
    snoop  mutants pass  100 % (at least 85), 30 of 30 caught; 100 % (at least 70), 20 of 20 caught
 
 - The bench passes at every level and coverage is unchanged (top 99.875% of lines and 99.313% of branches).
-- The bench now runs 46 to 50 s in all, over the 40 s that the design files give it, which sign-off notes as slowing
+- The bench now runs 47 to 49 s in all, over the 40 s that the design files give it, which sign-off notes as slowing
   gatesim and mutants.
-- The top's control draw now holds mutant 108 (``u_bank3.u_tracker.g_entry[54].wait_kind_q[0]`` stuck at 0), which
-  survives. Survivor 16 is a correction of bit 52, which ``INJECT`` cannot reach, since it flips only bits 0 and 1.
+- The first version of these phases let the top's mutant 108 (``u_bank3.u_tracker.g_entry[54].wait_kind_q[0]`` stuck
+  at 0) and the bank's mutant 29 survive, which the old bench had caught by chance. Two ``full_set`` phases over every
+  tracker entry now catch both; the figures above are from runs on that final bench.
+- Survivor 16 is a correction of bit 52, which ``INJECT`` cannot reach, since it flips only bits 0 and 1. Top 100 and
+  bank 97 need an ``hrsp_`` completion at an entry that is invalid or not waiting, which no run produced; bank 4, 9,
+  10, 22 and 95 are judged unobservable at the pins (see ``doc/testbench.rst``); top 3 and 11 have no test yet.
 - These runs did not repeat the layout checks; the layouts are those of the whole sign-offs named above.
