@@ -258,3 +258,113 @@ proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell la
   detailed_route {*}$::all_args
   puts "ILEX host clock: $n buffers ahead of [llength $edits] leaf buffers"
 }
+
+# HOLD PADDING ON THE HOST INPUTS
+# Called after the routed repair. The hold repairs after the tree pad the host input paths with both corners
+# loaded, and their delay cells (HB2xp67, 25 ps at FF and 59 ps at SS) overshoot. In ilex_dir_route_13 the path
+# from hreq_tag[2] kept 20.9 ps of hold at FF and 7.1 ps of setup at SS against the top's mean, and flat timing,
+# which counts the 620 ps from the slice's mean about 15 ps later, missed setup by 8.2 ps. On the layout's own
+# extraction, each host input endpoint whose setup slack is under reference_ps plus setup_margin_ps loses one BUFx2
+# of the buffer chain that feeds its data pin, where its worst hold slack is at least hold_margin_ps. A BUFx2 takes
+# about 12 ps at FF and 28 ps at SS there. Only chains of single-load buffers count, at most max_trims buffers go,
+# and the merged nets are routed again.
+proc ilex_data_buffer_chain {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set driver "NULL"
+    set loads 0
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1} break
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} break
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} break
+  }
+  return $chain
+}
+
+proc ilex_trim_host_hold {reference_ps setup_margin_ps hold_margin_ps max_trims} {
+  set block [ord::get_db_block]
+  set spef $::env(RESULTS_DIR)/5_2_host_trim.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  # The routed steps drop the host ports' input delays, which the functional SDC sets from the mean arrival.
+  set ::clock_tree_built 1
+  read_sdc $::env(ILEX_FLOW)/flow.sdc
+  set_propagated_clock [all_clocks]
+  set host_in [get_ports -filter "direction == input" {hreq_* hrsp_*}]
+  # The libraries' time unit is the picosecond.
+  set limit [expr {$reference_ps + $setup_margin_ps}]
+  set trims {}
+  set paths [find_timing_paths -path_delay max -from $host_in -group_path_count 100000 -endpoint_path_count 1 \
+               -slack_max $limit]
+  puts "ILEX host hold: [llength $host_in] host inputs, [llength $paths] endpoints under [format %.1f $limit] ps of setup slack"
+  foreach path $paths {
+    if {[llength $trims] >= $max_trims} break
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set setup [get_property $path slack]
+    set hold_paths [find_timing_paths -path_delay min -to $end -group_path_count 1]
+    if {![llength $hold_paths]} {
+      puts "ILEX host hold: [get_full_name $end], no hold path"
+      continue
+    }
+    set hold [get_property [lindex $hold_paths 0] slack]
+    set name [get_full_name $end]
+    set inst [ilex_find_inst [file dirname $name]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+    if {$iterm eq "NULL"} {
+      puts "ILEX host hold: $name not found in the database"
+      continue
+    }
+    set chosen "NULL"
+    foreach buffer [ilex_data_buffer_chain $iterm] {
+      if {[string match BUFx2_* [[$buffer getMaster] getName]] && [lsearch -exact $trims [$buffer getName]] < 0} {
+        set chosen $buffer
+        break
+      }
+    }
+    if {$chosen eq "NULL" || $hold < $hold_margin_ps} {
+      puts [format "ILEX host hold: %s, setup %.1f ps, hold %.1f ps, left alone" $name $setup $hold]
+      continue
+    }
+    puts [format "ILEX host hold: %s, setup %.1f ps, hold %.1f ps, %s goes" $name $setup $hold [$chosen getName]]
+    lappend trims [$chosen getName]
+  }
+  if {![llength $trims]} {
+    puts "ILEX host hold: no buffer goes"
+    return
+  }
+  global_route -start_incremental
+  set nets {}
+  foreach name $trims {
+    set buffer [$block findInst $name]
+    lappend nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+  }
+  set instances [get_cells $trims]
+  if {[llength $instances] != [llength $trims]} {
+    error "ILEX host hold: [llength $trims] buffers named, [llength $instances] found"
+  }
+  remove_buffers {*}$instances
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  puts "ILEX host hold: [llength $trims] buffers removed"
+}
