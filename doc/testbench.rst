@@ -296,9 +296,15 @@ Not checked
 - The idle bit in the first cycles of a BISnp miss. At 40 ns, ``STATUS`` reads idle at two of the twelve offsets, while
   the BISnp passes from the top's queue to its bank, and the interface notes do not say whether that step counts as a
   queue. Apart from that sweep, every bank state that we can hold from the pins also keeps a queue of the top or a
-  directory entry busy, so a bank's own busy flag is seen only in the sweep.
+  directory entry busy, so a bank's own busy flag is seen only in the sweep. A BIRsp request in a bank is such a state.
+  The bank's flag passes two registers on its way to ``STATUS``, and a BIRsp sits in the top's return queue two cycles
+  after its request is sent (Ilex-DIR specification, BISnp miss latency). A request that waits for return credit is
+  covered too, because the bank's earlier BIRsps hold that queue or the ``m2s_birsp_`` port until its own arrives. The
+  idle bit is therefore clear for it whether the bank counts it or not, and no run can tell the two apart.
 - Which way the LFSR picks as a victim among several eligible ones.
 - Which invalid way a miss takes. The flush and ECC write phases aim at particular ways by assuming the lowest one,
   as this design does. With another choice they still check the same rules, on other ways.
-- Fairness among snoop jobs and between the completions of BISnps and of evictions. The specification gives no bound,
-  and a stream long enough to starve one of them is not driven.
+- Fairness among snoop jobs and between the completions of BISnps and of evictions. The interface notes bound the
+  latency of an uncontended miss alone (Ilex-DIR interface, Directory behaviour), so a snoop engine that lets ready
+  evictions finish ahead of BISnp jobs every time still meets them. Such an order only delays BIRsps, and a stream long
+  enough to starve one of them is not driven.
