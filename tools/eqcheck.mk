@@ -3,8 +3,10 @@ EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 3
 EQCHECK_WALL ?= 1800
 
-# A .v, .def or .odb named here is checked in place of the flow's last netlist.
+# A .v, .def or .odb named here is checked in place of the flow's last netlist, and a synthesized netlist
+# in place of the one that the flow's layout started from.
 EQCHECK_NETLIST ?=
+EQCHECK_SYNTH ?=
 
 EQCHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
@@ -30,6 +32,12 @@ EQCHECK_BLOCK_LEFS_ilex_dir = $(EQCHECK_BANK_VIEWS).lef $(EQCHECK_SNOOP_VIEWS).l
 EQCHECK_BLACKBOXES_ilex_dir := ilex_bank ilex_snoop
 EQCHECK_CLOCKS_ilex_dir := clk pclk
 
+# The top's layout is proved by way of the synthesized netlist that it was built from, because the direct proof
+# finds no relation between its registers once they are scan flops. The partitions keep the direct proof, whose
+# control rule covers their layout too. Against the synthesized netlist that rule takes the chains' SI pins for
+# readers that it lacks.
+EQCHECK_VIA_SYNTH_ilex_dir := 1
+
 define eqcheck_rules
 .PHONY: equiv-$(1)
 equiv-$(1):
@@ -37,6 +45,7 @@ equiv-$(1):
 	EQ_BUILD=$(ILEX_ROOT)/build/$(1) \
 	EQ_RESULTS=$(ILEX_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base \
 	EQ_NETLIST="$(EQCHECK_NETLIST)" \
+	EQ_SYNTH="$(EQCHECK_SYNTH)" EQ_VIA_SYNTH=$(or $(EQCHECK_VIA_SYNTH_$(1)),0) \
 	EQ_RTL="$(call EQCHECK_FILES,$(EQCHECK_DESIGN_$(1)))" \
 	EQ_SDC=constraints/$(1).func.sdc \
 	EQ_LIBS="$(EQCHECK_CELL_LIBS) $(foreach macro,$(EQCHECK_MACROS_$(1)),$(EQCHECK_PLATFORM)/lib/NLDM/$(macro).lib)" \

@@ -11,7 +11,7 @@ mkdir -p "$EQ_WORK"
 work=$(readlink -f "$EQ_WORK")
 inputs=$work/inputs
 mkdir -p "$inputs"
-rm -f "$work/verdict" "$work/report.json" "$work/eqcheck.log" "$inputs/written.v" "$inputs/net.v" "$inputs/ref.v"
+rm -f "$work"/verdict* "$work"/*.yaml "$work"/*.json "$work"/*.log "$inputs"/*.v
 
 verdict() {
   local result=$1 text=$2 code=$3
@@ -67,6 +67,28 @@ esac
 python3 tools/eqcheck/drop_ports.py "$top" "$inputs/written.v" "$inputs/net.v" scan_out \
   || verdict FAIL "could not take scan_out off the netlist" 5
 
+# SYNTHESIZED NETLIST
+# Where EQ_VIA_SYNTH is 1 or EQ_SYNTH names a netlist, a layout is proved in two steps: the synthesized netlist
+# that it was built from against the RTL, then the layout against that netlist with every register paired by
+# name.
+synthesized=${EQ_SYNTH:-}
+if [ -z "$synthesized" ] && [ "${EQ_VIA_SYNTH:-0}" = 1 ]; then
+  for candidate in "$EQ_RESULTS/1_2_yosys.v" "$EQ_BUILD/synth.v"; do
+    if [ -f "$candidate" ]; then
+      synthesized=$candidate
+      break
+    fi
+  done
+fi
+if [ -n "$synthesized" ] && ! cmp -s "$synthesized" "$netlist"; then
+  python3 tools/eqcheck/drop_ports.py "$top" "$synthesized" "$inputs/synth.v" scan_out \
+    || verdict FAIL "could not take scan_out off $synthesized" 5
+  rtl_candidate=inputs/synth.v
+else
+  synthesized=
+  rtl_candidate=inputs/net.v
+fi
+
 # REFERENCE
 lib_args=()
 for lib in $EQ_LIBS; do
@@ -112,27 +134,47 @@ elif [ ! -d "$inputs/stages" ] || [ "$(cat "$inputs/stages.key" 2>/dev/null)" !=
 fi
 mkdir -p "$inputs/stages"
 
-# JOB
+# JOBS
+# Each step gets what is left of the wall budget.
 libs=$(printf "'%s', " $EQ_LIBS)
 clocks=$(printf "'%s', " $EQ_CLOCKS)
-sed -e "s|@TOP@|$top|" -e "s|@LIBS@|${libs%, }|" -e "s|@CLOCKS@|${clocks%, }|" \
-  -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$EQ_THREADS|" -e "s|@WALL@|$EQ_WALL|" \
-  tools/eqcheck/job.yaml > "$work/job.yaml"
-# With two clocks eqcheck has to leave glitches and crossings unchecked.
-if [ "$(echo $EQ_CLOCKS | wc -w)" -gt 1 ]; then
-  echo "control_rule: off" >> "$work/job.yaml"
-fi
+run_step() {
+  local step=$1 candidate=$2
+  local wall=$(( EQ_WALL - ($(date +%s) - start) ))
+  [ "$wall" -gt 0 ] || return 2
+  sed -e "s|@TOP@|$top|" -e "s|@LIBS@|${libs%, }|" -e "s|@CLOCKS@|${clocks%, }|" \
+    -e "s|@CANDIDATE@|$candidate|" -e "s|@STEP@|$step|" -e "s|@GOLDEN_X@|$golden_x|" \
+    -e "s|@THREADS@|$EQ_THREADS|" -e "s|@WALL@|$wall|" \
+    "tools/eqcheck/$step.yaml" > "$work/$step.yaml"
+  # With two clocks eqcheck has to leave glitches and crossings unchecked.
+  if [ "$(echo $EQ_CLOCKS | wc -w)" -gt 1 ]; then
+    echo "control_rule: off" >> "$work/$step.yaml"
+  fi
+  (cd "$work" && nice "$EQ_EQCHECK" --config "$step.yaml" > "$step.run.log" 2>&1)
+  local code=$?
+  grep -h 'Verdict:' "$work/$step.run.log" | sed 's/.*Verdict: //' > "$work/verdict.$step"
+  return $code
+}
 
 # RUN
-cd "$work"
-nice "$EQ_EQCHECK" --config job.yaml > run.log 2>&1
-code=$?
-cd "$root"
-grep -h 'Verdict:' "$work/run.log" | sed 's/.*Verdict: //' > "$work/verdict.tool"
 name=${netlist#$root/}
+synthesized_name=${synthesized#$root/}
+run_step rtl "$rtl_candidate"
+code=$?
+checked=${synthesized_name:-$name}
 case $code in
-  0) verdict PASS "$name is equal to the RTL" 0 ;;
-  1) verdict FAIL "$name differs from the RTL, see $work/run.log" 1 ;;
-  2) verdict FAIL "no answer on $name within the budget, see $work/run.log" 2 ;;
-  *) verdict FAIL "eqcheck exit $code on $name: $(cut -c1-200 "$work/verdict.tool")" "$code" ;;
+  0) ;;
+  1) verdict FAIL "$checked differs from the RTL, see $work/rtl.run.log" 1 ;;
+  2) verdict FAIL "no answer on $checked within the budget, see $work/rtl.run.log" 2 ;;
+  *) verdict FAIL "eqcheck exit $code on $checked: $(cut -c1-200 "$work/verdict.rtl")" "$code" ;;
+esac
+[ -z "$synthesized" ] && verdict PASS "$name is equal to the RTL" 0
+
+run_step layout inputs/net.v
+code=$?
+case $code in
+  0) verdict PASS "$name is equal to the RTL, by way of $synthesized_name" 0 ;;
+  1) verdict FAIL "$name differs from $synthesized_name, see $work/layout.run.log" 1 ;;
+  2) verdict FAIL "no answer on $name against $synthesized_name within the budget, see $work/layout.run.log" 2 ;;
+  *) verdict FAIL "eqcheck exit $code on $name: $(cut -c1-200 "$work/verdict.layout")" "$code" ;;
 esac
