@@ -259,40 +259,18 @@ proc ilex_align_host_clock {lead_ps step_ps max_stages min_shared buffer_cell la
   puts "ILEX host clock: $n buffers ahead of [llength $edits] leaf buffers"
 }
 
-# HOLD PADDING ON THE HOST INPUTS
-# Called after the routed repair. The hold repairs after the tree pad the host input paths with both corners
-# loaded, and their delay cells (HB2xp67, 25 ps at FF and 59 ps at SS) overshoot. In ilex_dir_route_13 the path
-# from hreq_tag[2] kept 20.9 ps of hold at FF and 7.1 ps of setup at SS against the top's mean, and flat timing,
-# which counts the 620 ps from the slice's mean about 15 ps later, missed setup by 8.2 ps. On the layout's own
-# extraction, each host input endpoint whose setup slack is under reference_ps plus setup_margin_ps loses one BUFx2
-# of the buffer chain that feeds its data pin, where its worst hold slack is at least hold_margin_ps. A BUFx2 takes
-# about 12 ps at FF and 28 ps at SS there. Only chains of single-load buffers count, at most max_trims buffers go,
-# and the merged nets are routed again.
-proc ilex_data_buffer_chain {iterm} {
-  set chain {}
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} break
-    set driver "NULL"
-    set loads 0
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$driver eq "NULL" || $loads != 1} break
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(BUF|HB)} $master]} break
-    lappend chain $driver
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} break
-  }
-  return $chain
-}
-
-proc ilex_trim_host_hold {reference_ps setup_margin_ps hold_margin_ps max_trims} {
+# HOLD PADDING ON THE HOST PORTS
+# Called after the routed repair. The hold repairs after the tree pad the host port paths with both corners loaded,
+# and overshoot. In ilex_dir_route_13 the path from hreq_tag[2] kept 20.9 ps of hold at FF and 7.1 ps of setup at
+# SS against the top's mean, and the path from the DRS response port to hrsp_data[2] 62.5 ps of hold and 16.9 ps
+# of setup, behind two delay cells. Flat timing counts the host ports' 620 ps from a register at the slice's mean,
+# which shares less of the tree with the port registers, and missed setup there by 8.2 and 0.3 ps. On the layout's
+# own extraction, each host port path whose setup slack is under reference_ps plus setup_margin_ps loses one hold
+# buffer or delay cell, the slowest at FF that still leaves hold_floor_ps on every path through it. Where none
+# can go, a BUFx4 or BUFx3 hold buffer becomes a BUFx2, about 4 ps faster at FF and 9 ps at SS, and on a path
+# without hold cells its three slowest LVT or RVT gates take SLVT. Only hold cells that drive a single load count,
+# at most max_trims cells change, and the nets of the removed and smaller cells are routed again.
+proc ilex_trim_host_hold {reference_ps setup_margin_ps hold_floor_ps max_trims} {
   set block [ord::get_db_block]
   set spef $::env(RESULTS_DIR)/5_2_host_trim.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -300,64 +278,139 @@ proc ilex_trim_host_hold {reference_ps setup_margin_ps hold_margin_ps max_trims}
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  # The routed steps drop the host ports' input delays, which the functional SDC sets from the mean arrival.
+  # The routed steps drop the host ports' delays, which the functional SDC sets from the mean arrival.
   set ::clock_tree_built 1
   read_sdc $::env(ILEX_FLOW)/flow.sdc
   set_propagated_clock [all_clocks]
   set host_in [get_ports -filter "direction == input" {hreq_* hrsp_*}]
+  set host_out [get_ports -filter "direction == output" {hreq_* hrsp_*}]
+
   # The libraries' time unit is the picosecond.
   set limit [expr {$reference_ps + $setup_margin_ps}]
+  set paths [concat \
+    [find_timing_paths -path_delay max -from $host_in -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] \
+    [find_timing_paths -path_delay max -to $host_out -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]]
+  puts "ILEX host hold: [llength $paths] host port paths under [format %.1f $limit] ps of setup slack"
   set trims {}
-  set paths [find_timing_paths -path_delay max -from $host_in -group_path_count 100000 -endpoint_path_count 1 \
-               -slack_max $limit]
-  puts "ILEX host hold: [llength $host_in] host inputs, [llength $paths] endpoints under [format %.1f $limit] ps of setup slack"
-  foreach path $paths {
-    if {[llength $trims] >= $max_trims} break
-    set end [get_property $path endpoint]
-    if {[get_property $end is_port]} continue
-    set setup [get_property $path slack]
-    set hold_paths [find_timing_paths -path_delay min -to $end -group_path_count 1]
-    if {![llength $hold_paths]} {
-      puts "ILEX host hold: [get_full_name $end], no hold path"
+  set resized {}
+  set swapped {}
+  foreach path [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] {
+    if {[llength $trims] + [llength $resized] + [llength $swapped] >= $max_trims} break
+    lassign $path setup path
+    set end [get_full_name [get_property $path endpoint]]
+
+    # Candidates on the path: hold cells that drive one load
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match hold* $name] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      if {[lsearch -exact [concat $trims $resized] $name] >= 0} continue
+      set loads [llength [lsearch -all -inline -not [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        $iterm isOutputSignal }] 1]]
+      if {$loads == 1} {
+        lappend candidates $name
+      }
+    }
+
+    # The slowest that hold allows. Its delay at FF is the rise between the earliest arrivals at its pins.
+    set chosen ""
+    set chosen_delay 0.0
+    set worst_hold ""
+    foreach name $candidates {
+      set input [get_pins $name/A]
+      set output [get_pins $name/Y]
+      set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      set hold_paths [find_timing_paths -path_delay min -through $output -group_path_count 1]
+      if {![llength $hold_paths]} continue
+      set hold [get_property [lindex $hold_paths 0] slack]
+      if {$worst_hold eq "" || $hold < $worst_hold} {
+        set worst_hold $hold
+      }
+      if {$hold - $delay >= $hold_floor_ps && $delay > $chosen_delay} {
+        set chosen $name
+        set chosen_delay $delay
+      }
+    }
+    if {$chosen ne ""} {
+      puts [format "ILEX host hold: %s, setup %.1f ps, %s goes (%.1f ps at FF)" $end $setup $chosen $chosen_delay]
+      lappend trims $chosen
       continue
     }
-    set hold [get_property [lindex $hold_paths 0] slack]
-    set name [get_full_name $end]
-    set inst [ilex_find_inst [file dirname $name]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
-    if {$iterm eq "NULL"} {
-      puts "ILEX host hold: $name not found in the database"
-      continue
-    }
-    set chosen "NULL"
-    foreach buffer [ilex_data_buffer_chain $iterm] {
-      if {[string match BUFx2_* [[$buffer getMaster] getName]] && [lsearch -exact $trims [$buffer getName]] < 0} {
-        set chosen $buffer
+
+    # Else a smaller hold buffer
+    set smaller ""
+    foreach name $candidates {
+      if {![regexp {^BUFx[34]_ASAP7_75t_R$} [[[$block findInst $name] getMaster] getName]]} continue
+      set hold_paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1]
+      if {[llength $hold_paths] && [get_property [lindex $hold_paths 0] slack] >= $hold_floor_ps + 6.0} {
+        set smaller $name
         break
       }
     }
-    if {$chosen eq "NULL" || $hold < $hold_margin_ps} {
-      puts [format "ILEX host hold: %s, setup %.1f ps, hold %.1f ps, left alone" $name $setup $hold]
+    if {$smaller ne ""} {
+      puts [format "ILEX host hold: %s, setup %.1f ps, %s becomes a BUFx2" $end $setup $smaller]
+      lappend resized $smaller
       continue
     }
-    puts [format "ILEX host hold: %s, setup %.1f ps, hold %.1f ps, %s goes" $name $setup $hold [$chosen getName]]
-    lappend trims [$chosen getName]
+
+    # Else the path's three slowest gates in LVT or RVT take SLVT, which has the same footprint and pins
+    set gates {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output" && $previous ne ""} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && ![string match SDF* $master]
+            && [lsearch -exact $swapped [get_full_name $cell]] < 0
+            && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+          lappend gates [list [expr {$arrival - $previous}] [get_full_name $cell] ${stem}SL]
+        }
+      }
+      set previous $arrival
+    }
+    set count 0
+    foreach gate [lsort -real -decreasing -index 0 $gates] {
+      lassign $gate delay name faster
+      set hold_paths [find_timing_paths -path_delay min -through [get_pins -of_objects [get_cells $name] \
+        -filter "direction == output"] -group_path_count 1]
+      if {[llength $hold_paths] && [get_property [lindex $hold_paths 0] slack] < $hold_floor_ps + 5.0} continue
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $faster]
+      lappend swapped $name
+      incr count
+      if {$count == 3} break
+    }
+    puts [format "ILEX host hold: %s, setup %.1f ps, %d gates take SLVT" $end $setup $count]
   }
-  if {![llength $trims]} {
-    puts "ILEX host hold: no buffer goes"
+  if {![llength $trims] && ![llength $resized]} {
+    puts "ILEX host hold: [llength $swapped] gates take SLVT, no cell is removed"
     return
   }
+
+  # EDITS AND ROUTING
   global_route -start_incremental
   set nets {}
-  foreach name $trims {
-    set buffer [$block findInst $name]
-    lappend nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+  foreach name [concat $trims $resized] {
+    set cell [$block findInst $name]
+    lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm Y] getNet] getName]
   }
-  set instances [get_cells $trims]
-  if {[llength $instances] != [llength $trims]} {
-    error "ILEX host hold: [llength $trims] buffers named, [llength $instances] found"
+  set bufx2 [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  foreach name $resized {
+    [$block findInst $name] swapMaster $bufx2
   }
-  remove_buffers {*}$instances
+  # remove_buffers with no instance strips every buffer, so it runs only on a full list.
+  if {[llength $trims]} {
+    set instances [get_cells $trims]
+    if {[llength $instances] != [llength $trims]} {
+      error "ILEX host hold: [llength $trims] cells named, [llength $instances] found"
+    }
+    remove_buffers {*}$instances
+  }
   foreach name $nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -366,5 +419,5 @@ proc ilex_trim_host_hold {reference_ps setup_margin_ps hold_margin_ps max_trims}
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  puts "ILEX host hold: [llength $trims] buffers removed"
+  puts "ILEX host hold: [llength $trims] cells removed, [llength $resized] made smaller, [llength $swapped] gates take SLVT"
 }
