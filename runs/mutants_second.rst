@@ -44,5 +44,8 @@ committed bench:
   tracker entry now catch both; the figures above are from runs on that final bench.
 - Survivor 16 is a correction of bit 52, which ``INJECT`` cannot reach, since it flips only bits 0 and 1. Top 100 and
   bank 97 need an ``hrsp_`` completion at an entry that is invalid or not waiting, which no run produced; bank 4, 9,
-  10, 22 and 95 are judged unobservable at the pins (see ``doc/testbench.rst``); top 3 and 11 have no test yet.
+  10, 22 and 95 are judged unobservable at the pins (see ``doc/testbench.rst``). Top 3 and 11 were later judged
+  unobservable as well: bank 3's BIRsp request reaches the idle bit only while the top's return queue already holds
+  one, and an order that always lets evictions finish ahead of BISnp jobs keeps every rule of the interface notes.
+  Both survive the twelve runs on scratch copies of the RTL, and the bench was not changed for them.
 - These runs did not repeat the layout checks; the layouts are those of the whole sign-offs named above.
