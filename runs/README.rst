@@ -457,6 +457,24 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 14,125 um2
+   * - ``ilex_dir_route_14``
+     - top
+     - final, extracted, routed repair, host ports' hold padding trimmed
+     - +7.0 (flow), +1.3 (flat)
+     - 0
+     - +6.4
+     -
+     - 0 router violations
+     - 14,114 um2
+   * - ``ilex_dir_signoff_6``
+     - top
+     - whole sign-off, SIGNOFF PASS, 29 passed
+     - 18.2
+     -
+     - 2.6
+     -
+     - pass
+     - 14,114 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -470,6 +488,8 @@ trials), ``flat_timing_route_10`` (flat timing and every own check) and the top'
 its trials and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_4``; the same layout with the copies' names mended and a partial sign-off
 in ``ilex_dir_route_12``. With the host port registers' clock moved toward the slice's mean: ``ilex_dir_route_13``
 (with its trial and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_5``. The stronger bench's
-mutant runs at each level are in ``mutants_second``.
+mutant runs at each level are in ``mutants_second``. With the host ports' hold padding trimmed: ``ilex_dir_route_14``
+(with its two trials and the own checks on it), the whole sign-off in ``ilex_dir_signoff_6``, and the top's
+equivalence in two steps in ``equivalence_top``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
