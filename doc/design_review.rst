@@ -125,7 +125,7 @@ and, where it concerns the directory's behaviour, into the reference model.
      - IR-drop analysis of the top with those sources
      - top 1.40% on VDD and 1.67% on VSS against 2%, with bumps 40 um apart, three M9 straps under each bump column and an M7 strap of each rail over
        each partition's centre column, where the analysis draws the partition's current (2.16% and 2.31% without
-       those straps); the partitions' own 1% passes at 0.46% and 0.39% (runs ``ilex_dir_signoff_5``,
+       those straps); the partitions' own 1% passes at 0.46% and 0.39% (runs ``ilex_dir_signoff_6``,
        ``ilex_bank_signoff_4``, ``ilex_snoop_signoff_4``)
    * - B5
      - The snoop table alone has about 5,900 flops against 4 chains of 1,500, and the top has at least 5,500.
