@@ -787,6 +787,13 @@ The snoop engine takes the same budgets on its strip ports. Its ``snp_`` port fl
 ``snp_`` ports carry the top's 475 ps, 25 ps for the top's port buffer and wire, and the same 120 ps of skew, 620 ps
 each way.
 
+The layout does not yet give every channel that repeater. Flat timing on ``ilex_dir_route_14`` meets setup and hold on
+every path across the partition edges, but the budgets hold on fewer than half of the bank's ports. A snoop job and a
+completion update cross the 130 to 450 um between a bank and the snoop engine through one strip register, and the
+BIRsp and MemRd outputs go straight into the CXL.mem port's queues at the west column. A second register on those
+channels is an RTL change, and on the BIRsp path it would use the tenth cycle of the BISnp miss latency, which the
+ECC correction already takes. The miss stands in the pending list as ``flat_budget``.
+
 Modes
 ~~~~~
 
