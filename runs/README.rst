@@ -475,6 +475,15 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 14,114 um2
+   * - ``bank_macro_window_2``
+     - bank
+     - trial, not kept: macro window, SLVT clock gates, final and views; the top rebuilt on them missed timing
+     - +6.0 (bank), -73.3 (top)
+     -
+     - +11.8 (bank), -1.1 (top)
+     -
+     - 0 router violations
+     -
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -490,6 +499,7 @@ in ``ilex_dir_route_12``. With the host port registers' clock moved toward the s
 (with its trial and the own checks on it) and the whole sign-off in ``ilex_dir_signoff_5``. The stronger bench's
 mutant runs at each level are in ``mutants_second``. With the host ports' hold padding trimmed: ``ilex_dir_route_14``
 (with its two trials and the own checks on it), the whole sign-off in ``ilex_dir_signoff_6``, and the top's
-equivalence in two steps in ``equivalence_top``.
+equivalence in two steps in ``equivalence_top``. The bank's third skew attempt, with its top rebuilt, is
+``bank_macro_window_2``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
