@@ -78,5 +78,6 @@ What was not checked
 --------------------
 
 - A top that closes on these views, and the slice's flat timing with them.
-- The whole sign-off of the trial bank (``signoff run signoff/ilex_bank.toml``) was started on step 4; its result is
-  given below if it finished.
+- The whole sign-off of the trial bank on step 4 (``signoff run signoff/ilex_bank.toml -j 6``, in the trial's own
+  folder) gave ``SIGNOFF PASS ilex_bank: 26 passed`` in 1,582 s, with +10.4 ps of setup and +11.6 ps of hold. Its
+  figures stand only for the trial and are not in ``signoff.csv``.
