@@ -4,6 +4,8 @@ Ilex-DIR design review
 The plan was reviewed before any design work, from the requirements and the plan alone, by reviewers who had no part in
 it. Three reviews ran side by side: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second
 review of the plan added six cases (R1 to R6). Rows M1 to M3 and P1 came from the models, and T1 from the testbench.
+A review of a second strip stage on the snoop job and completion update channels, tried after RTL freeze and not
+kept (run ``strip_second_stage``), added C1 and C2.
 Each row gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Every fix is written into the specification (Ilex-DIR specification)
 and, where it concerns the directory's behaviour, into the reference model.
@@ -247,3 +249,23 @@ columns.
        leaves its origin out of the match.
      - testbench ``random +seed=4`` and ``+seed=7``, which found it once the workload followed the specification
      - testbench passes, 16 of 16 items (run ``fix_function``)
+   * - C1
+     - Every repeater's valid flop into a partition also feeds the slice's busy term, so the layout script that sets
+       repeater flops under their partition pins leaves each of them where global placement put it (``hd_valid``,
+       ``cu_valid`` and the others into the banks, ``sj_valid`` and ``wc_valid`` into the snoop engine).
+     - medium
+     - None kept. The script was changed to move such a flop whatever else it drives in three runs with the second
+       stages. One ended detailed routing with 183 violations, and none was kept. The miss stays under ``flat_budget``.
+     - project's flat timing check (port budgets)
+     - open, listed as ``flat_budget`` (run ``strip_second_stage``)
+   * - C2
+     - Two BISnps of one line: the first becomes a snoop job, the second waits for its completion update and is then
+       answered BIRspI by the bank. With ``m2s_birsp_ready`` low for about 11 cycles both BIRsps wait in the CXL.mem
+       port, one in the snoop engine's queue and one in the bank's, and the round-robin choice can send the second
+       first. The fault is in the frozen RTL.
+     - low
+     - Each return queue entry records the other queues' turn counts, and its head waits for them (kept as a patch
+       with its test, not in the committed RTL, since no top rebuilt with it met the committed top's targets).
+     - testbench ``backpressure``, BIRsp order phase: 60 pairs, every bank, stalls of 40, 50 and 60 cycles
+     - open. The test fails on the committed RTL (25 order errors) and passes with the fix (runs
+       ``bench_birsp_order``, ``strip_second_stage``)

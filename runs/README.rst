@@ -484,6 +484,51 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - 0 router violations
      -
+   * - ``strip_second_stage``, run 3
+     - top
+     - trial, not kept: second strip stages, BIRsp stamps; routed
+     - -2.1
+     - -2.1
+     - +3.4
+     -
+     - 0 router violations
+     - 14,493 um2
+   * - ``strip_second_stage``, run 5
+     - top
+     - trial, not kept: BIRsp stamps and second completion update stage; detailed routing failed
+     -
+     -
+     -
+     -
+     - 25 router violations
+     -
+   * - ``strip_second_stage``, run 6
+     - top
+     - trial, not kept: run 3 with clock gates amid their registers; routed
+     - -53.6
+     - -2,596.5
+     - +3.1
+     -
+     - 0 router violations
+     - 14,467 um2
+   * - ``strip_second_stage``, run 7
+     - top
+     - trial, not kept: BIRsp turn counts; routed, flat timing and host port clock missed
+     - +5.4
+     - 0
+     - +2.8
+     -
+     - 0 router violations
+     - 14,350 um2
+   * - ``bench_birsp_order``
+     - top
+     - bench with the BIRsp order test: fails on the committed RTL, passes with either fix
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -500,6 +545,7 @@ in ``ilex_dir_route_12``. With the host port registers' clock moved toward the s
 mutant runs at each level are in ``mutants_second``. With the host ports' hold padding trimmed: ``ilex_dir_route_14``
 (with its two trials and the own checks on it), the whole sign-off in ``ilex_dir_signoff_6``, and the top's
 equivalence in two steps in ``equivalence_top``. The bank's third skew attempt, with its top rebuilt, is
-``bank_macro_window_2``.
+``bank_macro_window_2``. After RTL freeze, the second strip stages and the BIRsp order fix, none kept:
+``strip_second_stage`` and ``bench_birsp_order``, with the fix and its test in ``birsp_order.patch``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.
