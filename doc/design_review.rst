@@ -5,7 +5,7 @@ The plan was reviewed before any design work, from the requirements and the plan
 it. Three reviews ran side by side: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second
 review of the plan added six cases (R1 to R6). Rows M1 to M3 and P1 came from the models, and T1 from the testbench.
 A review of a second strip stage on the snoop job and completion update channels, tried after RTL freeze and not
-kept (run ``strip_second_stage``), added C1 and C2.
+kept (run ``strip_second_stage``), added C1 to C3.
 Each row gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Every fix is written into the specification (Ilex-DIR specification)
 and, where it concerns the directory's behaviour, into the reference model.
@@ -269,3 +269,11 @@ columns.
      - testbench ``backpressure``, BIRsp order phase: 60 pairs, every bank, stalls of 40, 50 and 60 cycles
      - open. The test fails on the committed RTL (25 order errors) and passes with the fix (runs
        ``bench_birsp_order``, ``strip_second_stage``)
+   * - C3
+     - The specification gave the sustained workload's job rate as 0.05 a bank a cycle, so 5 of 16 job slots busy. The
+       bench's workload run starts about 0.105 (11,030 snoop requests in 26,139 cycles), so about 10 slots are busy at
+       the system's round trips.
+     - low
+     - The specification's figures are corrected. The slots run out only above 0.18 jobs a bank a cycle.
+     - testbench ``workload`` (``ops_per_cycle``)
+     - 1.989 operations a cycle (run ``ilex_dir_signoff_6``)

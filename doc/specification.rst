@@ -311,9 +311,10 @@ dirty (with writeback)  about 160      16 / 160 = 0.10
 
 Each job, whether a BISnp snoop, an eviction or a read's recall, costs two slots in its bank (the lookup that starts it
 and the completion update), so a bank starts at most 0.25 jobs per cycle. Clean jobs never run out of slots. Dirty jobs
-run out above 0.10 per bank per cycle, which is 20% of the bank's slots. A mix like the sustained workload's starts
-about 0.05 jobs per bank per cycle. At the system's round trips, with about a third of the jobs dirty, the mean life is
-about 90 cycles, so about 5 of the 16 slots are busy. The ``snp_rsp_`` port takes one response per cycle, so a job that
+run out above 0.10 per bank per cycle, which is 20% of the bank's slots. The sustained workload starts about 0.1 jobs
+per bank per cycle (11,030 snoop requests in its 26,139 cycles, run ``ilex_dir_signoff_6``). At the system's round
+trips, with about a third of the jobs dirty, the mean life is about 90 cycles, so about 10 of the 16 slots are busy,
+and the slots run out only above 16 / 90 = 0.18 jobs per bank per cycle. The ``snp_rsp_`` port takes one response per cycle, so a job that
 targets every group holds it for 24 cycles.
 
 Reads in flight are checked the same way. At 1.2 reads per cycle and a device read round trip of 200 cycles plus about
