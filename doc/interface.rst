@@ -195,10 +195,8 @@ A BISnp to a line whose snoop or eviction is in progress waits for it to end and
 line are answered in the order in which they arrived. BISnps to different lines, and reads against BISnps of different
 lines, are free in order.
 
-This release breaks the per-line order in one case (Ilex-DIR design review, C2). When a BISnp's snoop job and a later
-BISnp of the same line answered from the directory both have their BIRsp waiting while ``m2s_birsp_ready`` is low, the
-later BIRsp can leave first. It takes two BISnps of one line outstanding and ``m2s_birsp_ready`` low for about 11 cycles
-or more.
+The order holds while ``m2s_birsp_ready`` is low: a BIRsp that waits in one of the CXL.mem port's return queues leaves
+only after every BIRsp that entered another return queue in an earlier cycle (Ilex-DIR design review, C2).
 
 Uncontended latency. A BISnp that misses both the directory and every read in flight, on an otherwise idle slice, has its
 BIRsp valid at the pins at most 10 cycles after the edge that transferred the BISnp.

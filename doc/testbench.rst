@@ -48,7 +48,8 @@ when its beat arrives, and the group answers later without waiting for its own r
 - SnpCur keeps the state, and M becomes E with the dirty data returned.
 
 The host delivers an ``hrsp_`` beat before a ``snp_req_`` beat of the same edge, which keeps the integration rule of the
-interface notes. ``hrsp_ready`` and ``snp_req_ready`` are drawn at random per cycle.
+interface notes. ``hrsp_ready`` and ``snp_req_ready`` are drawn at random per cycle. A directed phase can give the snoops
+of one line a fixed answer delay.
 
 Device
 ~~~~~~
@@ -121,6 +122,11 @@ Every message is checked as it crosses the pins:
 - Completion order. With every job slot of bank 3 busy and ``m2s_birsp_ready`` high in one cycle of ten, a finished
   BISnp job (its last answer transferred) may be passed by at most 28 BIRsps of other jobs of the bank. The bound is
   ours: one round of the other fifteen slots and the BIRsps already on their way.
+- BIRsp order on one line. Two BISnpInvs of a held line are answered while ``m2s_birsp_ready`` is low, the first by
+  its snoop job and the second after that job's completion update. Two BISnps of other lines fill the port register
+  first, so the pair waits in the return queues. Both of the pair's BIRsps must leave within six cycles of ready
+  rising, behind the two of the other lines, and the second BISnp must snoop nobody. The six cycles are ours and show
+  that the pair was waiting when ready rose, which is the case that the per-line order check of BISnps must judge.
 - Wait table. With every job slot of bank 0 held and seven BISnps from the queue waiting for a slot, a BISnp released by
   an early conflict waits in the last entry of the wait table and must still snoop the upgrading group.
 - Registers. Reset values, read-back, ``pslverr`` on unmapped and misaligned offsets and on core registers during a
@@ -214,10 +220,14 @@ Runs
      - Both resets at their minimum length from a random start state, then the APB reset, the core reset and both
        together in each ``pclk`` cycle of a configuration write, with a register access in the first cycle after each.
    * - ``+test=backpressure``
-     - Ready toggled every cycle on all five output channels, then random ready with every output held off 180 cycles
-       in every 500. Then a BISnpInv of a modified line in every job slot of every bank, with the snoop answers held
-       back and sent in one run, and a stream of BISnpCur that keeps every job slot of bank 3 busy while
-       ``m2s_birsp_ready`` is high in one cycle of ten.
+     - Ready toggled every cycle on all five output channels, then random ready with every output held off 180 cycles in
+       every 500. Then a BISnpInv of a modified line in every job slot of every bank, with the snoop answers held back
+       and sent in one run, and a stream of BISnpCur that keeps every job slot of bank 3 busy while ``m2s_birsp_ready``
+       is high in one cycle of ten. Last, the BIRsp order check on sixty pairs of BISnpInvs of one line, fifteen in
+       every bank. The line is held S or A, and the second BISnp is sent once the first one's snoop is out, so it waits
+       for that job's completion update. The snoops of the line are answered 12 cycles late. ``m2s_birsp_ready`` is low
+       from the first BISnp until 40, 50 or 60 cycles after the second, and two BISnps of other lines fill the port
+       register ahead of the pair. These are misses in each bank in turn, or snoop jobs.
    * - ``+test=random +seed=N``
      - Random knobs per seed: load, RdOwn share, dirty rate, pool size, bad groups, ack-first share, device delays and
        ready rates, with long stalls on even seeds.

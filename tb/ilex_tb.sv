@@ -2567,6 +2567,100 @@ module ilex_tb;
     drain("dirty snoops");
   endtask
 
+  // BIRSP ORDER ON ONE LINE
+  // The BIRsp port register holds two beats, so two BISnps of other lines fill it first and the pair of one line then
+  // waits in the return queues. The fillers come from each bank in turn and from the snoop engine, to start the round
+  // robin between those queues from every place.
+  task automatic birsp_order_pairs();
+    int                     stalls [3] = '{40, 50, 60};
+    logic [LINE_ADDR_W-1:0] addr;
+    logic [LINE_ADDR_W-1:0] fillers [2];
+    longint                 start;
+    longint                 snoop_at;
+    longint                 sent_at;
+    longint                 rise_at;
+    longint                 pair_first;
+    longint                 pair_last;
+    longint                 filler_last;
+    int                     pair_count;
+    int                     snoops;
+    int                     met;
+    drop_percent  = 0;
+    write_percent = 0;
+    quiet_device();
+    write_register(REG_CTRL, 1);
+    met = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < 3; index++) begin
+        for (int source = 0; source <= BANKS; source++) begin
+          int group;
+
+          // holders
+          group = (5 * bank + 3 * index + source) % GROUPS;
+          addr  = line_at(bank, 40 + 5 * index + source, 60);
+          read_line(group, (index + source) % 2 == 1 ? HREQ_RDOWN : HREQ_RDSHARED, addr);
+          for (int k = 0; k < 2; k++) begin
+            if (source == BANKS) begin
+              fillers[k] = line_at((bank + 1 + k) % BANKS, 120 + k, 61);
+              line_snoop_delay[fillers[k]] = 0;
+              read_line((group + 1 + k) % GROUPS, HREQ_RDSHARED, fillers[k]);
+            end else begin
+              fillers[k] = line_at(source, 200 + k, 62);
+            end
+          end
+          drain("BIRsp order");
+
+          // pair and fillers under the stall
+          // The snoop answers are held back 12 cycles, so that the second BISnp reaches its bank while the job runs.
+          line_snoop_delay[addr] = 12;
+          start      = cycle;
+          birsp_hold = 1;
+          send_bisnp(BISNP_INV, addr, BIRSP_I);
+          foreach (fillers[k]) send_bisnp(BISNP_INV, fillers[k], BIRSP_I);
+          wait_log(LOG_SNOOP, addr, start, 100, "BIRsp order", snoop_at);
+          send_bisnp(BISNP_INV, addr, BIRSP_I);
+          wait_log(LOG_BISNP, addr, snoop_at, 100, "BIRsp order", sent_at);
+          while (cycle < sent_at + stalls[index]) @(posedge clk);
+          birsp_hold = 0;
+          rise_at    = cycle;
+          drain("BIRsp order");
+
+          // the pair waited together
+          pair_count  = 0;
+          pair_first  = -1;
+          pair_last   = -1;
+          filler_last = -1;
+          foreach (birsp_log[i]) begin
+            if (birsp_log[i].cycle < start) continue;
+            if (birsp_log[i].addr == addr) begin
+              pair_count++;
+              if (pair_first < 0) pair_first = birsp_log[i].cycle;
+              pair_last = birsp_log[i].cycle;
+            end else if (birsp_log[i].addr == fillers[0] || birsp_log[i].addr == fillers[1]) begin
+              filler_last = birsp_log[i].cycle;
+            end
+          end
+          snoops = 0;
+          foreach (snoop_log[i]) begin
+            if (snoop_log[i].addr == addr && snoop_log[i].cycle >= start) snoops++;
+          end
+          if (snoops != 1) begin
+            fail("BISnp wait", $sformatf("%0d snoops of %h for two BISnpInvs, the second must find the line gone", snoops, addr));
+          end
+          if (pair_count != 2 || pair_first <= filler_last || pair_last > rise_at + 6) begin
+            fail("BIRsp pair", $sformatf("bank %0d, stall %0d, fillers from %s: the BIRsps of %h left at %0d and %0d, fillers by %0d, ready rose at %0d",
+                                         bank, stalls[index], source == BANKS ? "the snoop engine" : $sformatf("bank %0d", source),
+                                         addr, pair_first, pair_last, filler_last, rise_at));
+          end else begin
+            met++;
+          end
+        end
+      end
+    end
+    $display("bench: BIRsp order, %0d pairs of one line met in the return queues", met);
+    line_snoop_delay.delete();
+  endtask
+
   // TEST: BACK-PRESSURE ON EVERY OUTPUT CHANNEL (R5)
   task automatic test_backpressure();
     startup(16, 6);
@@ -2589,6 +2683,8 @@ module ilex_tb;
     flush_and_idle("dirty snoops");
     completion_order();
     flush_and_idle("completion order");
+    birsp_order_pairs();
+    flush_and_idle("BIRsp order");
   endtask
 
   // TEST: RANDOM MIX

@@ -357,7 +357,11 @@ module ilex_tb_host
       if (target[group]) begin
         snoop_response_t response;
         response       = '{default: 0};
-        response.due   = cycle + 1 + pick(snoop_delay_max + 1);
+        if (line_snoop_delay.exists(addr)) begin
+          response.due = cycle + 1 + line_snoop_delay[addr];
+        end else begin
+          response.due = cycle + 1 + pick(snoop_delay_max + 1);
+        end
         response.id    = id;
         response.group = GROUP_W'(group);
         response.addr  = addr;

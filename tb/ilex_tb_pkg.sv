@@ -421,6 +421,7 @@ package ilex_tb_pkg;
   int drop_percent      = 0;        // clean grants that the group then drops silently
   int bad_group_percent = 0;
   int snoop_delay_max   = 6;
+  int line_snoop_delay [bit [LINE_ADDR_W-1:0]];   // fixed answer delay of a line's snoops
   int reads_limit       = 600;
 
   bit auto_bisnps       = 0;

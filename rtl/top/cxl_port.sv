@@ -89,6 +89,7 @@ module cxl_port
   localparam int RSP_W   = 2 + BISNP_TAG_W;
   localparam int RWD_W   = LINE_ADDR_W + JOB_W + DATA_W;
   localparam int SOURCES = BANKS + 1;
+  localparam int TURN_W  = 3;
 
   logic                       snp_valid;
   logic                       snp_ready;
@@ -116,6 +117,12 @@ module cxl_port
   logic [SOURCES-1:0]              rsp_in_valid;
   logic [SOURCES-1:0]              rsp_grant;
   logic [SOURCES-1:0]              rsp_room;
+  logic [SOURCES-1:0]              rsp_eligible;
+  logic [SOURCES-1:0]              rsp_pop;
+  logic [SOURCES-1:0][TURN_W-1:0]  rsp_pops;        // entries each queue has sent, modulo 8
+  logic [SOURCES-1:0][TURN_W-1:0]  rsp_held;        // entries each queue holds
+  logic [SOURCES-1:0][TURN_W-1:0]  rsp_turn;
+  logic [SOURCES-1:0][SOURCES-1:0][TURN_W-1:0] rsp_head_turn;
   logic                            birsp_in_ready;
   logic                            birsp_take;
   logic [RSP_W-1:0]                birsp_word;
@@ -283,9 +290,32 @@ module cxl_port
   assign rsp_in[BANKS]       = {er_opcode, er_tag};
   assign er_credit           = rsp_head_valid[BANKS] & rsp_grant[BANKS] & birsp_in_ready;
 
+  // BIRSP ORDER
+  // A bank's queue and the snoop engine's can both hold BIRsps of one line while m2s_birsp_ready is low. An entry
+  // records, for every queue, the count of sent entries at which all that queue's older entries have left, and its
+  // head waits until every other queue has reached its count. Same-cycle pushes are of different lines and wait on
+  // none of each other, so another queue can pass an entry's count by the one entry pushed beside it, and never by
+  // more, because no younger entry leaves ahead of an older one.
+  for (genvar s = 0; s < SOURCES; s++) begin : g_rsp_count
+    assign rsp_pop[s]  = rsp_grant[s] & birsp_in_ready;
+    assign rsp_turn[s] = rsp_pops[s] + rsp_held[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_pops[s] <= '0;
+        rsp_held[s] <= '0;
+      end else begin
+        rsp_pops[s] <= rsp_pops[s] + TURN_W'(rsp_pop[s]);
+        rsp_held[s] <= rsp_held[s] + TURN_W'(rsp_in_valid[s]) - TURN_W'(rsp_pop[s]);
+      end
+    end
+  end
+
   for (genvar s = 0; s < SOURCES; s++) begin : g_rsp
+    logic [SOURCES-1:0] waits;
+
     strip_queue #(
-      .W     (RSP_W),
+      .W     (SOURCES * TURN_W + RSP_W),
       .DEPTH (4)
     ) u_queue (
       .clk       (clk),
@@ -293,20 +323,34 @@ module cxl_port
       .scan_en   (scan_en),
       .in_valid  (rsp_in_valid[s]),
       .in_ready  (rsp_room[s]),
-      .in_data   (rsp_in[s]),
+      .in_data   ({rsp_turn, rsp_in[s]}),
       .out_valid (rsp_head_valid[s]),
-      .out_ready (rsp_grant[s] & birsp_in_ready),
-      .out_data  (rsp_head[s])
+      .out_ready (rsp_pop[s]),
+      .out_data  ({rsp_head_turn[s], rsp_head[s]})
     );
+
+    for (genvar o = 0; o < SOURCES; o++) begin : g_other
+      if (o == s) begin : g_self
+        assign waits[o] = 1'b0;
+      end else begin : g_wait
+        logic [TURN_W-1:0] past;
+
+        assign past     = rsp_pops[o] - rsp_head_turn[s][o];
+        assign waits[o] = (past[TURN_W-1:1] != '0);
+      end
+    end
+
+    assign rsp_eligible[s] = rsp_head_valid[s] & ~(|waits);
   end
 
   // BIRSP ARBITER
+  // Round robin among the heads whose older BIRsps have left. The oldest head is always among them.
   strip_arbiter #(
     .N (SOURCES)
   ) u_rsp_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (rsp_head_valid),
+    .request (rsp_eligible),
     .advance (birsp_take),
     .grant   (rsp_grant)
   );
@@ -411,6 +455,8 @@ module cxl_port
   for (genvar s = 0; s < SOURCES; s++) begin : g_rsp_check
     assert property (@(posedge clk) disable iff (!checks_on) rsp_in_valid[s] |-> rsp_room[s]);
   end
+
+  assert property (@(posedge clk) disable iff (!checks_on) (|rsp_head_valid) |-> (|rsp_eligible));
 
   assert property (@(posedge clk) disable iff (!checks_on) rwd_valid |-> rwd_in_ready);
 
