@@ -24,8 +24,10 @@ ORFS_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(THREADS_ilex_dir)
 # The routed top gets the same repair on extracted parasitics as the partitions (tools/hooks/route_repair.tcl).
 # On the crowded routes of the first floorplans every round of it was undone; with the host port's logic in its
 # region the top routes clean in under two minutes, and the repair is back.
-# Ahead of it, hooks/route_repair_top.tcl sets the host port registers' clock (flow/ilex_dir/host_clock.tcl).
-ROUTE_HOOKS_ilex_dir := POST_DETAIL_ROUTE_TCL=$(ILEX_ROOT)/tools/hooks/route_repair_top.tcl
+# Ahead of it, hooks/route_repair_top.tcl sets the banks' and the host port registers' clock against the slice's mean
+# (flow/ilex_dir/host_clock.tcl), from the partitions' clock figures that partition_clocks.txt holds (below).
+ROUTE_HOOKS_ilex_dir := POST_DETAIL_ROUTE_TCL=$(ILEX_ROOT)/tools/hooks/route_repair_top.tcl \
+	ILEX_PARTITION_CLOCKS=$(BUILD_ilex_dir)/partition_clocks.txt
 ORFS_ROUTE_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(ROUTE_THREADS_ilex_dir) $(ROUTE_HOOKS_ilex_dir)
 
 .PHONY: synth-ilex_dir place-ilex_dir early-ilex_dir floorplan-check-ilex_dir grt-ilex_dir route-ilex_dir final-ilex_dir
@@ -58,7 +60,7 @@ $(BUILD_ilex_dir)/synth.v: $(BUILD_ilex_dir)/synth.key
 # scripts up to the tree. The top's scripts for global routing and after are left out, so that a change to them
 # redoes routing alone (grt.key).
 ROUTE_ONLY_ilex_dir := $(addprefix $(ILEX_ROOT)/flow/ilex_dir/,clock_slew.tcl host_clock.tcl post_global_route.tcl \
-	pre_global_route.tcl)
+	pre_global_route.tcl partition_clocks.tcl)
 PLACE_FILES_ilex_dir := $(filter-out $(ROUTE_ONLY_ilex_dir),$(wildcard $(ILEX_ROOT)/flow/ilex_dir/*)) \
 	$(filter-out $(ILEX_ROOT)/flow/common/route_%,$(wildcard $(ILEX_ROOT)/flow/common/*)) \
 	$(ILEX_ROOT)/constraints/ilex_dir.func.sdc
@@ -81,12 +83,39 @@ $(BUILD_ilex_dir)/ilex_dir.placed.def: $(BUILD_ilex_dir)/place.key
 		$(OPENROAD) -no_init -exit $(ILEX_ROOT)/flow/ilex_dir/picture.tcl > $(BUILD_ilex_dir)/picture.log 2>&1 \
 		|| echo "no picture: see $(BUILD_ilex_dir)/picture.log"
 
+# PARTITIONS' CLOCK ARRIVALS
+# The count of each partition's register clock pins and their mean arrival after its clk pin, timed on its views at
+# each corner (flow/ilex_dir/partition_clocks.tcl). The routed step sets the host port registers' clock and the host
+# ports' budgets against the slice's mean, which these complete.
+PARTITION_CLOCKS_ilex_dir := $(BUILD_ilex_dir)/partition_clocks.txt
+# The SRAMs' libraries of both partitions are read in each session.
+PARTITION_MACRO_LIBS_ilex_dir := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib \
+	fakeregfile_128x64.lib fakeram7_64x256.lib)
+$(PARTITION_CLOCKS_ilex_dir): $(BANK_VIEWS).v $(BANK_VIEWS).spef $(SNOOP_VIEWS).v $(SNOOP_VIEWS).spef \
+		$(ILEX_ROOT)/flow/ilex_dir/partition_clocks.tcl
+	@mkdir -p $(BUILD_ilex_dir)
+	rm -f $@.new
+	for part in ilex_bank:$(BANK_VIEWS) ilex_snoop:$(SNOOP_VIEWS); do \
+	  module=$${part%%:*}; \
+	  for corner in slow fast; do \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ILEX_PARTITION=$$module ILEX_PARTITION_VIEWS=$${part#*:} \
+	      ILEX_PARTITION_MACRO_LIBS="$(PARTITION_MACRO_LIBS_ilex_dir)" ILEX_CORNER=$$corner \
+	      ILEX_PARTITION_OUT=$(BUILD_ilex_dir)/partition_clocks.$$module.$$corner \
+	      $(LAYPNR) -no_init -exit $(ILEX_ROOT)/flow/ilex_dir/partition_clocks.tcl \
+	      > $(BUILD_ilex_dir)/partition_clocks.$$module.$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD_ilex_dir)/partition_clocks.$$module.$$corner.log; exit 1; }; \
+	    cat $(BUILD_ilex_dir)/partition_clocks.$$module.$$corner >> $@.new; \
+	  done; \
+	done
+	mv $@.new $@
+	cat $@
+
 # ROUTING
 # As at the partitions. The top's GDS holds the partitions' GDS, merged by the flow. The key holds the top's own
 # scripts as well, since its hooks before and after global routing can change without changing the placement.
-$(BUILD_ilex_dir)/grt.key: FORCE $(BUILD_ilex_dir)/ilex_dir.placed.def
+$(BUILD_ilex_dir)/grt.key: FORCE $(BUILD_ilex_dir)/ilex_dir.placed.def $(PARTITION_CLOCKS_ilex_dir)
 	$(call update_key,$@,$(BUILD_ilex_dir)/ilex_dir.placed.def $(ROUTE_FILES) $(ILEX_ROOT)/tools/hooks/route_repair_top.tcl \
-		$(wildcard $(ILEX_ROOT)/flow/ilex_dir/*))
+		$(wildcard $(ILEX_ROOT)/flow/ilex_dir/*) $(PARTITION_CLOCKS_ilex_dir))
 
 $(BUILD_ilex_dir)/grt.done: $(BUILD_ilex_dir)/grt.key
 	$(ORFS_ilex_dir) clean_route clean_finish > /dev/null

@@ -1,7 +1,10 @@
 # ROUTED TIMING REPAIR AT THE TOP
-# The host port registers' clock first (flow/ilex_dir/host_clock.tcl), then the routed repair of every level, then
-# the host port paths' hold padding trimmed back where flat setup needs it.
+# The banks' clock against the top's and the host port registers' clock first (flow/ilex_dir/host_clock.tcl), then
+# the routed repair of every level, then the host port paths' hold padding trimmed back where flat setup needs it.
+# The host clock step and the trim set the host ports' budgets against the slice's mean arrival.
 source $::env(ILEX_FLOW)/host_clock.tcl
-ilex_align_host_clock 12 30 2 4 BUFx2_ASAP7_75t_R 20
+ilex_bank_clock_lead 8 2 {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+ilex_align_host_clock 0 2 10 27 30 2 4 BUFx2_ASAP7_75t_R 20
 source [file join [file dirname [info script]] route_repair.tcl]
-ilex_trim_host_hold 17 5 6 600
+ilex_trim_host_hold 2 5 6 600
