@@ -261,14 +261,14 @@ columns.
    * - C2
      - Two BISnps of one line: the first becomes a snoop job, the second waits for its completion update and is then
        answered BIRspI by the bank. With ``m2s_birsp_ready`` low for about 11 cycles both BIRsps wait in the CXL.mem
-       port, one in the snoop engine's queue and one in the bank's, and the round-robin choice can send the second
-       first. The fault is in the frozen RTL.
+       port, one in the snoop engine's queue and one in the bank's, and the round-robin choice could send the second
+       first. The fault was in the frozen RTL.
      - low
-     - Each return queue entry records the other queues' turn counts, and its head waits for them (kept as a patch
-       with its test, not in the committed RTL, since no top rebuilt with it met the committed top's targets).
+     - Fixed in the RTL after freeze: each return queue entry records the other queues' turn counts, and its head
+       waits for them. The top was rebuilt with it (``ilex_dir_route_15``).
      - testbench ``backpressure``, BIRsp order phase: 60 pairs, every bank, stalls of 40, 50 and 60 cycles
-     - open. The test fails on the committed RTL (25 order errors) and passes with the fix (runs
-       ``bench_birsp_order``, ``strip_second_stage``)
+     - closed. The test failed on the frozen RTL with 25 order errors (run ``bench_birsp_order``) and passes on the
+       present RTL, 60 pairs met (run ``ilex_dir_signoff_7``)
    * - C3
      - The specification gave the sustained workload's job rate as 0.05 a bank a cycle, so 5 of 16 job slots busy. The
        bench's workload run starts about 0.105 (11,030 snoop requests in 26,139 cycles), so about 10 slots are busy at

@@ -189,7 +189,11 @@ Queues and credits
 A host read or BISnp at the head of the port FIFO waits only for room in its own bank's queue, so the head blocks the
 other banks only while that queue and its eight credits are used up. While it waits, the other banks drain their own
 queues and can run out of work. In the testbench's workload run the banks were idle in 5.9% of their cycles with two
-entries per bank and in 2.2% with 16. The M2S Req and BIRsp arbiters are round robin.
+entries per bank and in 2.2% with 16. The M2S Req and BIRsp arbiters are round robin. The BIRsp arbiter takes only
+heads whose older BIRsps in the other return queues have left: each entry records, for every other queue, that queue's
+sent count plus the entries it holds (3 bits), and its head waits until every other queue has sent that many. BIRsps
+thus leave in the order in which they entered the queues, apart from those entered in the same cycle, which are of
+different lines (Ilex-DIR design review, C2).
 The ``hrsp_`` merge alternates between the DRS FIFO head and the rejected-read queue when both are ready.
 
 DRS path

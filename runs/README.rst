@@ -529,6 +529,24 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      -
      -
+   * - ``ilex_dir_route_15``
+     - top
+     - final, BIRsp turn counts in the RTL, banks' and host port registers' clock against the slice's mean
+     - +3.8 (flow), +0.5 (flat)
+     - 0
+     - +7.5
+     -
+     - 0 router violations
+     - 14,358 um2
+   * - ``ilex_dir_signoff_7``
+     - top
+     - whole sign-off, SIGNOFF FAIL: 28 passed, levels failed (the partitions' GDS files written again after their runs)
+     - 4.1
+     -
+     - 5.3
+     -
+     - pass
+     - 14,357 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -546,6 +564,8 @@ mutant runs at each level are in ``mutants_second``. With the host ports' hold p
 (with its two trials and the own checks on it), the whole sign-off in ``ilex_dir_signoff_6``, and the top's
 equivalence in two steps in ``equivalence_top``. The bank's third skew attempt, with its top rebuilt, is
 ``bank_macro_window_2``. After RTL freeze, the second strip stages and the BIRsp order fix, none kept:
-``strip_second_stage`` and ``bench_birsp_order``, with the fix and its test in ``birsp_order.patch``.
+``strip_second_stage`` and ``bench_birsp_order``. With the BIRsp order fix in the RTL and the banks' and host port
+registers' clock set against the slice's mean: ``ilex_dir_route_15`` (with its two trials and the own checks on it)
+and the whole sign-off in ``ilex_dir_signoff_7``, which failed only the levels check.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.

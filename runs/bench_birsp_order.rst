@@ -5,10 +5,9 @@ The interface notes promise that BISnps to one line are answered in the order in
 strip found a case that breaks it (design review, C2): the first of two BISnps of a held line becomes a snoop job, the
 second waits for that job's completion update and is answered BIRspI by its bank, and ``m2s_birsp_ready`` is low while
 both wait in the CXL.mem port. The job's BIRsp then sits in the snoop engine's return queue and the BIRspI in the
-bank's, and the round-robin arbiter can send the BIRspI first. The fault is in the frozen RTL. Its test and its fix
-are not in the committed bench and RTL, because no top rebuilt with the fix met the targets that the committed top
-meets (``strip_second_stage``). Both are kept as ``runs/birsp_order.patch``, written by ``git diff`` against the
-committed tree, which ``git apply runs/birsp_order.patch`` puts back.
+bank's, and the round-robin arbiter can send the BIRspI first. The fault was in the frozen RTL. At the time of these
+runs no top rebuilt with the fix met the targets that the committed top met (``strip_second_stage``), and the fix and
+its test were kept aside. Both are now in the RTL and the bench, on the top of ``ilex_dir_route_15``.
 
 Test
 ----
@@ -24,7 +23,7 @@ Fixes
 
 - Stamps. Each return queue entry carries a 6-bit stamp of its push cycle, and the arbiter takes the oldest head. In
   the top its compare was mapped to a ripple of full adders and missed setup by 53.6 ps (``strip_second_stage``, run 6).
-- Turn counts, the form in the patch. Each entry records, for every other return queue, that queue's sent count plus
+- Turn counts, the form now in the RTL. Each entry records, for every other return queue, that queue's sent count plus
   the entries it holds (3 bits each). A head is eligible once every other queue has sent up to its record, or one
   entry more, which is the one that may have been pushed in the same cycle. Round robin chooses among eligible heads,
   and an assertion holds that some head is eligible whenever one is valid. A first version that wanted the counts to

@@ -14,20 +14,20 @@ ilex_bank,synth_cells,46490
 ilex_bank,timed_endpoints,46484
 ilex_bank,wire_length_um,523360
 ilex_dir,bench_bisnp_miss_latency_cycles,9
-ilex_dir,bench_ops_per_cycle,1.989
-ilex_dir,cell_area_um2,14113.8
+ilex_dir,bench_ops_per_cycle,1.983
+ilex_dir,cell_area_um2,14357.5
 ilex_dir,core_area_um2,169432
 ilex_dir,die_area_um2,169432
 ilex_dir,excepted_endpoints,676
 ilex_dir,exceptions,14
-ilex_dir,hold_slack_ns,0.002574
+ilex_dir,hold_slack_ns,0.005312
 ilex_dir,max_delays_ns,0.952
 ilex_dir,period_ns,0.952
-ilex_dir,power_mw,329.834
-ilex_dir,setup_slack_ns,0.01822
-ilex_dir,synth_cells,38455
-ilex_dir,timed_endpoints,89052
-ilex_dir,wire_length_um,1.63696e+06
+ilex_dir,power_mw,15.8738
+ilex_dir,setup_slack_ns,0.004067
+ilex_dir,synth_cells,38460
+ilex_dir,timed_endpoints,90132
+ilex_dir,wire_length_um,1.67834e+06
 ilex_snoop,bench_bisnp_miss_latency_cycles,9
 ilex_snoop,bench_ops_per_cycle,1.989
 ilex_snoop,cell_area_um2,6093.32
