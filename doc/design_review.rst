@@ -268,7 +268,7 @@ columns.
        waits for them. The top was rebuilt with it (``ilex_dir_route_15``).
      - testbench ``backpressure``, BIRsp order phase: 60 pairs, every bank, stalls of 40, 50 and 60 cycles
      - closed. The test failed on the frozen RTL with 25 order errors (run ``bench_birsp_order``) and passes on the
-       present RTL, 60 pairs met (run ``ilex_dir_signoff_7``)
+       present RTL, 60 pairs met (runs ``ilex_dir_signoff_7``, ``ilex_dir_signoff_8``)
    * - C3
      - The specification gave the sustained workload's job rate as 0.05 a bank a cycle, so 5 of 16 job slots busy. The
        bench's workload run starts about 0.105 (11,030 snoop requests in 26,139 cycles), so about 10 slots are busy at

@@ -547,6 +547,33 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 14,357 um2
+   * - ``ilex_bank_signoff_5``
+     - bank
+     - whole sign-off again on the present GDS file, SIGNOFF PASS, 27 passed
+     - 23.6
+     -
+     - 11.4
+     -
+     - pass
+     - 9,062.5 um2
+   * - ``ilex_snoop_signoff_5``
+     - snoop engine
+     - whole sign-off again on the present GDS file, SIGNOFF PASS, 27 passed
+     - 31.4
+     -
+     - 12.5
+     -
+     - pass
+     - 6,093.3 um2
+   * - ``ilex_dir_signoff_8``
+     - top
+     - whole sign-off of ``ilex_dir_route_15`` after the partitions' runs, SIGNOFF PASS, 29 passed
+     - 4.1
+     -
+     - 5.3
+     -
+     - pass
+     - 14,357 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -566,6 +593,7 @@ equivalence in two steps in ``equivalence_top``. The bank's third skew attempt, 
 ``bank_macro_window_2``. After RTL freeze, the second strip stages and the BIRsp order fix, none kept:
 ``strip_second_stage`` and ``bench_birsp_order``. With the BIRsp order fix in the RTL and the banks' and host port
 registers' clock set against the slice's mean: ``ilex_dir_route_15`` (with its two trials and the own checks on it)
-and the whole sign-off in ``ilex_dir_signoff_7``, which failed only the levels check.
+and the whole sign-off in ``ilex_dir_signoff_7``, which failed only the levels check; the partitions' and the top's
+whole sign-offs run again on the present GDS files, all three SIGNOFF PASS, in ``ilex_dir_signoff_8``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.

@@ -114,7 +114,7 @@ levels)::
   the same snoop-job stage registers as before.
 - Ports over the partitions' budgets: 253, 245, 232, 187 at banks 0 to 3 and 414 at the snoop engine, worst
   -552.9 ps (``sj_opcode[1]`` of bank 0) and -541.5 ps (``cu_state[2]``).
-- Sign-off of this layout is ``ilex_dir_signoff_7``.
+- Sign-off of this layout is ``ilex_dir_signoff_7`` (failed the levels check only) and ``ilex_dir_signoff_8`` (SIGNOFF PASS).
 
 What was not checked
 --------------------

@@ -81,3 +81,6 @@ Not judged or left out, as the report says:
 The project's own checks on the same layout are in ``ilex_dir_route_15``: flat setup and hold pass in both modes at
 both corners, the host port registers sit within 16.1 ps of the slice's mean, and the skew targets and the
 partitions' port budgets miss.
+
+The partitions' and the top's whole sign-offs were then run again on the present GDS files; all three pass
+(``ilex_dir_signoff_8``).
