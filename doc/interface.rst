@@ -115,7 +115,8 @@ CXL.mem ports
      - Fields (width)
    * - M2S Req, ``m2s_req_``
      - out
-     - ``opcode`` (1: 0 MemRd, 1 BIConflict), ``meta`` (1: MetaValue 0 S, 1 A; 0 for BIConflict), ``addr`` (40), ``tag`` (9)
+     - ``opcode`` (1: 0 MemRd, 1 BIConflict), ``meta`` (1: MetaValue 0 S for RdShared, 1 A for RdOwn; 0 for
+       BIConflict), ``addr`` (40), ``tag`` (9)
    * - M2S RwD, ``m2s_rwd_``
      - out
      - ``addr`` (40), ``tag`` (6), ``data`` (512). Always a full-line MemWr.
@@ -149,11 +150,11 @@ when it sends the MemRd. The entry's state becomes A for RdOwn, or when it was A
 one MemRd out for a line: a second read of that line waits in the slice until the first has returned its response and
 has every BIConflictAck that it awaits, and reads of one line leave in the order in which they were accepted. A read of
 a line that is not in the directory, to a set with no free way, first evicts a way: every group that the way names is
-sent SnpInv, dirty data is written back, and the read then proceeds. A read of a line that other groups hold first
-recalls it from them when they conflict with it: a RdOwn sends SnpInv to every other group that the directory names, and
-a RdShared sends SnpInv to the other groups while the state is A. Dirty data is written back, and the read's MemRd
-follows the last response and any writeback Cmp. Reads are limited only by tracker entries, 4 x ``TRACKER_DEPTH`` in the
-slice.
+sent SnpInv, dirty data is written back, and the read then proceeds. The freed way is not kept for that read, so a read
+that finds the set full again evicts again. A read of a line that other groups hold first recalls it from them when they
+conflict with it: a RdOwn sends SnpInv to every other group that the directory names, and a RdShared sends SnpInv to the
+other groups while the state is A. Dirty data is written back, and the read's MemRd follows the last response and any
+writeback Cmp. Reads are limited only by tracker entries, 4 x ``TRACKER_DEPTH`` in the slice.
 
 BISnps. Every BISnp is answered with exactly one BIRsp, whatever the window. Outcomes, by the directory's state for the
 line:
@@ -215,6 +216,7 @@ APB3, 32 bits, ``paddr`` of 12 bits, word aligned. Registers marked core are hel
 the value across the clocks while ``pready`` is low, and a write of a configuration register completes only when the core
 has taken the whole configuration. While the core is in reset or clearing its directory, such an access completes with
 ``pslverr`` and changes nothing. An unmapped address, or one whose bits 1 and 0 are not both zero, also gives ``pslverr``.
+Bits not listed read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +245,8 @@ has taken the whole configuration. While the core is in reset or clearing its di
      - ``INJECT``
      - RW
      - [1:0] bank, [4:2] way, [12:5] set, [13] double. The command flips bit 0 (and bit 1 for double) of that stored entry.
+       An injection counts no error, so a second one of the same kind into the same entry before another lookup of its
+       set restores the entry.
    * - 0x020
      - ``STATUS``
      - RO, core

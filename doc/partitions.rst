@@ -59,7 +59,7 @@ Parameter ``TRACKER_DEPTH`` (24 to 128). Scan: ``scan_en``, ``scan_in[7:0]``, ``
      - the bank owns 16 job slots; a slot is free again at its completion update
    * - Completion update
      - in
-     - ``cu_valid``, ``cu_slot[3:0]``, ``cu_state[2:0]``, ``cu_presence[23:0]``
+     - ``cu_valid``, ``cu_slot[3:0]``, ``cu_state[2:0]`` (0 I, 1 S, 2 A), ``cu_presence[23:0]``
      - none
    * - Commands
      - in
@@ -114,7 +114,7 @@ itself, with their port flops at its east edge.
      - credits, ``er_credit`` in, 4
    * - Completion update
      - out
-     - ``cu_valid``, ``cu_bank[1:0]``, ``cu_slot[3:0]``, ``cu_state[2:0]``, ``cu_presence[23:0]``
+     - ``cu_valid``, ``cu_bank[1:0]``, ``cu_slot[3:0]``, ``cu_state[2:0]`` (0 I, 1 S, 2 A), ``cu_presence[23:0]``
      - none
    * - Status
      - out

@@ -525,8 +525,8 @@ second track. That gives about 18 pins per um on an east or west edge.
      - 82
      - over a 12 um channel
    * - south
-     - clocks, resets, scan (49 chains)
-     - 103
+     - clocks, resets, scan (55 chains)
+     - 115
      - on the 548 um edge
 
 Clocking

@@ -340,9 +340,9 @@ fields and the snapshot. Valid flops, pointers and counters are not gated.
      - Chains
    * - 8b+7 to 8b
      - ``u_bank``\ b, for b = 0 to 3
-   * - 36 to 32
+   * - 38 to 32
      - ``u_snoop``
-   * - 41 to 37
+   * - 53 to 39
      - the top's ``clk`` chains, stitched after placement (``scan_out`` tied to 0 until then)
-   * - 42
+   * - 54
      - the top's ``pclk`` chain, stitched after placement (tied to 0 until then)
