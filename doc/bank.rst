@@ -159,13 +159,15 @@ Waits and wake-ups
      - Another entry of its line (new reads only)
      - Retirement of that entry
    * - Read
-     - Line in state T, its own recall or eviction, no way free, or the line of an open all-group snoop
+     - Line in state T, its own recall or eviction, no way free, the line of an open all-group snoop, or a lost job in
+       its set
      - A completion update of its set (at its arbitration) or a retirement in its set
    * - Read
      - Recall or eviction needed while every job slot is busy
      - Any completion update
    * - BISnp (wait table)
-     - Line in state T, an earlier BISnp of its line held in an entry, or an earlier BISnp of its set in the table
+     - Line in state T, a lost job in its set, an earlier BISnp of its line held in an entry or in the table, or (from
+       the queue) an earlier BISnp of its set in the table
      - A completion update of its set, or a BISnp of its set that leaves (answered or given a job)
    * - BISnp (wait table)
      - Job needed while every job slot is busy
@@ -180,7 +182,14 @@ on it through the tail. A re-wait raises no event, so waits cannot loop.
 
 Replays go through the replay register, one at a time. Tracker replays (reads and released BISnps, lowest index first)
 read the payload file in the cycle before the register loads, and give way to the DRS payload reads. Wait-table replays
-load the register directly, oldest woken entry first, which keeps the arrival order of BISnps of one line.
+load the register directly, oldest first among the woken entries that no earlier entry of their line holds back.
+
+Each table entry records the entries of its line that arrived before it. A BISnp from the queue arrived after every
+entry of its line. A BISnp released from a tracker entry arrived before all of them, because they waited while it was
+parked, so it is inserted ahead of them. A woken entry stays in the table while an earlier entry of its line is there,
+and a table replay that finds one on port B (inserted while the replay sat in the register) waits again. With the
+queue's wait behind an earlier BISnp of its set and every wait behind a parked BISnp, BISnps of one line keep their
+arrival order through the queue, the table, the replay register and the tracker.
 
 Directory decisions
 -------------------
@@ -188,7 +197,8 @@ Directory decisions
 Host read, in order:
 
 #. A new read that hits an entry of its line waits on the tail entry.
-#. A line in state T, or the line of the open all-group snoop, waits on its set.
+#. A line in state T, the line of the open all-group snoop, or any line of a set with a lost job (see ECC) waits on
+   its set.
 #. A hit in S or A with other groups named, for RdOwn or in state A: the way is marked T and a recall job goes out
    (eviction kind, SnpInv, targets the other groups). The read waits on its set. The completion update keeps the way's
    state and clears only the recalled bits.
@@ -203,8 +213,8 @@ Host read, in order:
 
 A job that finds every slot busy makes the read wait for any completion update instead.
 
-BISnp, in order: a line in T (or the open all-group snoop's line) waits; a hit in S with BISnpCur or BISnpData gets
-BIRspS; a hit whose targets are empty gets BIRspI and no write; a hit gets a job (the way is marked T); a miss in a set
+BISnp, in order: a line in T (or the open all-group snoop's line, or any line of a set with a lost job) waits; a hit whose targets are empty gets BIRspI and
+no write; a hit in S with BISnpCur or BISnpData gets BIRspS; a hit gets a job (the way is marked T); a miss in a set
 with a poisoned way gets a job to all 24 groups with no way and no final state, one such job at a time; any other miss
 gets BIRspI.
 
@@ -223,6 +233,10 @@ arbitration cycle.
 - Any error in any way of the set holds every write and output of the lookup. The corrected entries and error flags
   are registered, and the fix cycle decides from them. It writes the decision, rewrites each single-error way with its
   corrected entry, and writes each double-error way as poisoned (tag 0, state 7, no groups).
+- A double error in the way of a live job erases its state T. The fix cycle compares the poisoned ways with the ways
+  that the set's live jobs own, and marks each such job slot as lost. Until a lost job's completion update, every read
+  and BISnp of its set waits, the fix cycle's own decision included, and the completion update leaves the poisoned way
+  as it is.
 - The fix cycle counts as one operation (a scrub). The counters add every single and double error of the set, and
   ``st_ecc_event`` reports one error per lookup: a double one ahead of a single one, then the highest way.
 - An injection reads the set and writes the chosen way back with bit 0 (and bit 1 for a double) inverted and the check
@@ -314,3 +328,4 @@ Known limits
   state of a poisoned way is read from the corrupted word.
 - Replays go one at a time through one register, so at most every second slot serves a replay.
 - A queue BISnp that finds an earlier BISnp of its set in the wait table waits behind it, even for another line.
+- A lost job holds every line of its set, not only its own, since the poisoned way no longer gives its tag.

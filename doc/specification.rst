@@ -154,7 +154,8 @@ Any SEC-DED code serves, since only the outcome is seen at the pins.
   loops.
 - Double error. The way is written as poisoned (state code 7). It is never allocated and never chosen as a victim until
   a core reset. A BISnp that misses the good ways of that set snoops all 24 groups with the opcode that state A gives,
-  and its final state is not recorded.
+  and its final state is not recorded. When the poisoned way belonged to a line with a snoop or eviction in progress,
+  every read and BISnp of that set waits until the job's completion update, which leaves the way poisoned.
 - A read whose line misses the good ways of a set with a poisoned way is installed with all 24 presence bits in state A,
   because the lost entry may have named its line. The recall rule then snoops the other 23 groups before the MemRd.
 - Every error is counted once (``ECC_COUNTn``), at the first lookup of its set after the fault. When one lookup finds
@@ -603,10 +604,11 @@ Core reset alone
   are cleared.
 - ``dir_init`` then writes all 256 sets of every bank as invalid, one set per cycle, with ``core_ready`` low.
 - Only a new write of ``CTRL`` turns the window on again.
-- The APB side keeps its registers. It sees the core reset as ``core_ready`` low, which lasts through the 256-cycle
-  sweep, so even an 8-cycle core reset (shorter than one ``pclk`` cycle) is seen. While ``core_ready`` is low, an access
-  to a core register completes at once with ``pslverr`` and changes nothing, and a request already waiting ends the same
-  way. The core never takes a request while ``core_ready`` is low.
+- The APB side keeps its registers, except that it clears ``CTRL[0]`` of its copy, so ``CTRL`` reads what the core
+  holds. It sees the core reset as ``core_ready`` low, which lasts through the 256-cycle sweep, so even an 8-cycle core
+  reset (shorter than one ``pclk`` cycle) is seen. While ``core_ready`` is low, an access to a core register completes
+  at once with ``pslverr`` and changes nothing, and a request already waiting ends the same way. The core never takes a
+  request while ``core_ready`` is low.
 
 The allowed sequence for a core reset in mid-traffic is: disable the window, flush, wait for ``STATUS`` idle, then
 reset. Without it, reads and BISnps in flight are lost and never answered, the directory forgets lines that hosts still

@@ -225,6 +225,10 @@ its own copy. Every other mapped access is a core operation, which crosses on on
 #. The core drops ``ack`` when ``req`` has dropped. A new core operation starts only after the APB side sees ``ack``
    low.
 
+A core reset disables the core's window, so the APB side clears ``CTRL[0]`` of its copy while it sees ``core_ready`` low
+and holds no request. A later write of a window register or ``INJECT`` then carries the enable as 0, and only a write of
+``CTRL`` turns the window on again.
+
 .. list-table::
    :header-rows: 1
 

@@ -40,6 +40,7 @@ module bank_pipe
   input  logic                   rq_keep,
   input  logic                   rq_prior,
   input  logic [INDEX_W-1:0]     rq_origin,
+  input  logic                   rq_held,
   output logic                   rq_pop,
 
   // wait table
@@ -57,6 +58,7 @@ module bank_pipe
   output logic                   wt_insert_prior,
   output logic [GROUP_W-1:0]     wt_insert_group,
   output logic [INDEX_W-1:0]     wt_insert_origin,
+  output logic                   wt_insert_first,
   output logic                   wt_rearm,
   output logic [2:0]             wt_rearm_index,
   output logic                   wt_rearm_slot,
@@ -126,6 +128,8 @@ module bank_pipe
   input  logic [GROUPS-1:0]      take_presence,
   input  logic                   open_busy,
   input  logic [LINE_ADDR_W-1:0] open_addr,
+  input  logic [WAYS-1:0]        slot_ways,
+  input  logic                   slot_lost,
   output logic                   take,
   output logic [SLOT_W-1:0]      take_slot,
   output logic                   job_alloc,
@@ -315,6 +319,9 @@ module bank_pipe
   logic [SLOT_W-1:0]      op_slot;
   logic                   op_open;
   logic                   op_open_busy;
+  logic                   op_lost;
+  logic [WAYS-1:0]        op_slot_ways;
+  logic                   line_held;
   logic [WAY_W-1:0]       op_way;
   logic                   op_cu_write;
   logic                   op_inject_double;
@@ -451,7 +458,8 @@ module bank_pipe
   // wait table. Neither takes the directory slot.
   assign b_present     = (port_b_q == PORT_REPLAY) | ((port_b_q == PORT_QUEUE) & bq_head_valid);
   assign b_source      = (port_b_q == PORT_QUEUE) ? SOURCE_HEAD : (rq_from_table ? SOURCE_TABLE : SOURCE_TRACKER);
-  assign b_wait_reason = bisnp_parked_busy | ((b_source == SOURCE_HEAD) & wt_probe_hit);
+  assign b_wait_reason = bisnp_parked_busy | ((b_source == SOURCE_HEAD) & wt_probe_hit) |
+                         ((b_source == SOURCE_TABLE) & rq_held);
   assign b_table_room  = (b_source == SOURCE_TABLE) | ((b_source == SOURCE_TRACKER) ? wt_free_any : wt_space);
   assign mr_room_park  = (mr_count != 2'd2);
   assign br_room       = ~br_req | (br_credits != 3'd0);
@@ -616,6 +624,7 @@ module bank_pipe
     op_slot              <= slot_free;
     op_open              <= open_busy & (next_addr == open_addr);
     op_open_busy         <= open_busy;
+    op_lost              <= slot_lost;
     op_way               <= grant_inject ? inject_way : take_way;
     op_cu_write          <= take_write;
     op_cu_state          <= take_state;
@@ -682,6 +691,16 @@ module bank_pipe
   assign stage_capture = err_go;
   assign decide        = (l_stage & ~err_go) | f_stage;
 
+  // A double error that poisons the way of a live job erases its T, so every read and BISnp of that set waits for the
+  // job's completion update. The fix cycle checks the ways that it poisons against the live jobs of the set.
+  always_ff @(posedge clk) begin
+    if (l_stage) begin
+      op_slot_ways <= slot_ways;
+    end
+  end
+
+  assign line_held = op_open | op_lost | (f_stage & |(way_error_double & op_slot_ways));
+
   // A retirement after the match that would have released the read sends it straight to the replay queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -725,7 +744,7 @@ module bank_pipe
           read_wait       = 1'b1;
           read_wait_kind  = WAIT_ENTRY;
           read_wait_index = op_line_index;
-        end else if (op_open | hit_transient) begin
+        end else if (line_held | hit_transient) begin
           read_wait = 1'b1;
         end else if (hit_stable & hit_others & (op_rdown | hit_state_a)) begin
           // Recall the line from the groups that conflict with this read.
@@ -782,14 +801,14 @@ module bank_pipe
 
       KIND_BISNP: begin
         job_kind = JOB_BISNP;
-        if (op_open | hit_transient) begin
+        if (line_held | hit_transient) begin
           bisnp_wait = 1'b1;
-        end else if (hit_stable & ~hit_state_a & (op_opcode != BISNP_INV)) begin
-          birsp        = 1'b1;
-          birsp_opcode = BIRSP_S;
         end else if (hit_stable & ~hit_targets_any) begin
           birsp        = 1'b1;
           birsp_opcode = BIRSP_I;
+        end else if (hit_stable & ~hit_state_a & (op_opcode != BISNP_INV)) begin
+          birsp        = 1'b1;
+          birsp_opcode = BIRSP_S;
         end else if (hit_stable) begin
           if (op_slot_ok) begin
             target       = way_hit;
@@ -819,7 +838,8 @@ module bank_pipe
       end
 
       KIND_CU: begin
-        target       = op_cu_write ? (WAYS'(1) << op_way) : '0;
+        // A way poisoned under its job stays poisoned.
+        target       = op_cu_write ? ((WAYS'(1) << op_way) & ~way_poisoned) : '0;
         write_needed = op_cu_write;
       end
 
@@ -935,6 +955,7 @@ module bank_pipe
     wt_insert_prior   = op_prior;
     wt_insert_group   = op_group;
     wt_insert_origin  = op_index;
+    wt_insert_first   = (op_source == SOURCE_TRACKER);
     wt_rearm          = 1'b0;
     wt_rearm_index    = op_index[2:0];
     wt_rearm_slot     = bisnp_wait_slot;
@@ -957,6 +978,7 @@ module bank_pipe
       wt_insert_prior  = rq_prior;
       wt_insert_group  = rq_group;
       wt_insert_origin = rq_index;
+      wt_insert_first  = (b_source == SOURCE_TRACKER);
       wt_rearm         = (b_source == SOURCE_TABLE);
       wt_rearm_index   = rq_index[2:0];
       wt_rearm_slot    = 1'b0;

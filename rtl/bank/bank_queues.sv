@@ -42,6 +42,7 @@ module bank_queues
   input  logic                   wt_insert_prior,
   input  logic [GROUP_W-1:0]     wt_insert_group,
   input  logic [INDEX_W-1:0]     wt_insert_origin,   // entry it was released from
+  input  logic                   wt_insert_first,    // from a tracker entry, ahead of every entry of its line
   input  logic                   wt_rearm,
   input  logic [2:0]             wt_rearm_index,
   input  logic                   wt_rearm_slot,
@@ -84,7 +85,8 @@ module bank_queues
   output logic [BISNP_TAG_W-1:0] rq_tag,
   output logic                   rq_keep,
   output logic                   rq_prior,
-  output logic [INDEX_W-1:0]     rq_origin
+  output logic [INDEX_W-1:0]     rq_origin,
+  output logic                   rq_held             // an earlier BISnp of its line still waits in the table
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -148,7 +150,10 @@ module bank_queues
   logic [TABLE_DEPTH-1:0]  table_ready;     // woken, waiting for the replay register
   logic [TABLE_DEPTH-1:0]  table_busy;      // in the replay register or the pipeline
   logic [TABLE_DEPTH-1:0]  table_slot;
-  logic [TABLE_DEPTH-1:0]  older [TABLE_DEPTH];   // older[i][j]: entry j arrived before entry i
+  logic [TABLE_DEPTH-1:0]  older [TABLE_DEPTH];   // older[i][j]: entry j was inserted before entry i
+  logic [TABLE_DEPTH-1:0]  ahead [TABLE_DEPTH];   // ahead[i][j]: entry j is of the same line and arrived before entry i
+  logic [TABLE_DEPTH-1:0]  insert_line;
+  logic [TABLE_DEPTH-1:0]  loadable;
   logic [LINE_ADDR_W-1:0]  table_addr   [TABLE_DEPTH];
   logic [1:0]              table_opcode [TABLE_DEPTH];
   logic [BISNP_TAG_W-1:0]  table_tag    [TABLE_DEPTH];
@@ -198,16 +203,30 @@ module bank_queues
   assign fetch_bisnp_enable = free_count > 4'(wt_pipe_reserve);
   assign wt_busy  = |table_valid;
 
-  // BISnps of one line replay in arrival order, so the oldest woken entry goes first.
+  // BISnps of one line replay in arrival order. A woken entry waits for every earlier entry of its line to leave, and
+  // the oldest of the entries left goes first.
   always_comb begin
     load_index = '0;
     for (int i = 0; i < TABLE_DEPTH; i++) begin
-      oldest_ready[i] = table_ready[i] & ~|(older[i] & table_ready);
+      loadable[i] = table_ready[i] & ~|(ahead[i] & table_valid);
+    end
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      oldest_ready[i] = loadable[i] & ~|(older[i] & loadable);
       if (oldest_ready[i]) begin
         load_index = 3'(i);
       end
     end
   end
+
+  // A BISnp from the queue arrived after every entry of its line. One released from a tracker entry arrived before
+  // them, since they all waited while it was parked.
+  always_comb begin
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      insert_line[i] = table_valid[i] & (table_addr[i] == wt_insert_addr);
+    end
+  end
+
+  assign rq_held = rq_from_table & |(ahead[rq_index[2:0]] & table_valid);
 
   for (genvar i = 0; i < TABLE_DEPTH; i++) begin : g_table
     logic                   insert_hit;
@@ -238,6 +257,7 @@ module bank_queues
         table_busy[i]  <= 1'b0;
         table_slot[i]  <= 1'b0;
         older[i]       <= '0;
+        ahead[i]       <= '0;
       end else begin
         if (insert_hit) begin
           table_valid[i] <= 1'b1;
@@ -245,6 +265,7 @@ module bank_queues
           table_busy[i]  <= 1'b0;
           table_slot[i]  <= wt_insert_slot;
           older[i]       <= table_valid;
+          ahead[i]       <= wt_insert_first ? '0 : insert_line;
         end else begin
           if (free_hit) begin
             table_valid[i] <= 1'b0;
@@ -264,6 +285,7 @@ module bank_queues
           end
           if (wt_insert) begin
             older[i][insert_index] <= 1'b0;
+            ahead[i][insert_index] <= wt_insert_first & insert_line[i];
           end
         end
       end

@@ -146,6 +146,7 @@ module ilex_bank
   logic                   wt_insert_prior;
   logic [GROUP_W-1:0]     wt_insert_group;
   logic [INDEX_W-1:0]     wt_insert_origin;
+  logic                   wt_insert_first;
   logic                   wt_rearm;
   logic [2:0]             wt_rearm_index;
   logic                   wt_rearm_slot;
@@ -187,6 +188,7 @@ module ilex_bank
   logic                   rq_keep;
   logic                   rq_prior;
   logic [INDEX_W-1:0]     rq_origin;
+  logic                   rq_held;
 
   bank_queues u_queues (
     .clk               (clk),
@@ -223,6 +225,7 @@ module ilex_bank
     .wt_insert_prior   (wt_insert_prior),
     .wt_insert_group   (wt_insert_group),
     .wt_insert_origin  (wt_insert_origin),
+    .wt_insert_first   (wt_insert_first),
     .wt_rearm          (wt_rearm),
     .wt_rearm_index    (wt_rearm_index),
     .wt_rearm_slot     (wt_rearm_slot),
@@ -263,7 +266,8 @@ module ilex_bank
     .rq_tag            (rq_tag),
     .rq_keep           (rq_keep),
     .rq_prior          (rq_prior),
-    .rq_origin         (rq_origin)
+    .rq_origin         (rq_origin),
+    .rq_held           (rq_held)
   );
 
   // TRACKER
@@ -405,6 +409,12 @@ module ilex_bank
   logic [GROUPS-1:0]      take_presence;
   logic                   open_busy;
   logic [LINE_ADDR_W-1:0] open_addr;
+  logic [WAYS-1:0]        slot_ways;
+  logic                   slot_lost;
+  logic [SET_W-1:0]       sram_addr;
+  logic                   stage_fix;
+  logic [SET_W-1:0]       op_set;
+  logic [WAYS-1:0]        way_error_double;
   logic                   slots_busy;
   logic                   job_alloc;
   logic [SET_W-1:0]       job_set;
@@ -447,7 +457,14 @@ module ilex_bank
     .pending_set      (cu_pending_set),
     .busy_any         (slots_busy),
     .open_busy        (open_busy),
-    .open_addr        (open_addr)
+    .open_addr        (open_addr),
+    .fix_valid        (stage_fix),
+    .fix_set          (op_set),
+    .fix_double       (way_error_double),
+    .look_set         (op_set),
+    .look_ways        (slot_ways),
+    .probe_set        (sram_addr),
+    .probe_lost       (slot_lost)
   );
 
   // FLUSH WALK
@@ -480,8 +497,6 @@ module ilex_bank
   // DIRECTORY WAYS
   logic                 sram_read;
   logic [WAYS-1:0]      sram_write;
-  logic [SET_W-1:0]     sram_addr;
-  logic                 stage_fix;
   logic                 stage_capture;
   logic [WAYS-1:0]      fix_target;
   logic [DIR_TAG_W-1:0] op_tag;
@@ -499,7 +514,6 @@ module ilex_bank
   logic [ENTRY_W-1:0]   fill_poison_word;
   logic                 set_poisoned;
   logic                 op_start;
-  logic [SET_W-1:0]     op_set;
   logic                 pipe_busy;
   logic [WAYS-1:0]      way_hit;
   logic [WAYS-1:0]      way_free;
@@ -513,7 +527,6 @@ module ilex_bank
   logic [GROUPS-1:0]    way_presence [WAYS];
   logic [WAYS-1:0]      way_error;
   logic [WAYS-1:0]      way_error_single;
-  logic [WAYS-1:0]      way_error_double;
   logic [WAYS-1:0]      way_valid_old;
   logic [WAYS-1:0]      way_valid_new;
 
@@ -591,6 +604,7 @@ module ilex_bank
     .rq_keep                (rq_keep),
     .rq_prior               (rq_prior),
     .rq_origin              (rq_origin),
+    .rq_held                (rq_held),
     .rq_pop                 (rq_pop),
     .wt_probe_hit           (wt_probe_hit),
     .wt_space               (wt_space),
@@ -606,6 +620,7 @@ module ilex_bank
     .wt_insert_prior        (wt_insert_prior),
     .wt_insert_group        (wt_insert_group),
     .wt_insert_origin       (wt_insert_origin),
+    .wt_insert_first        (wt_insert_first),
     .wt_rearm               (wt_rearm),
     .wt_rearm_index         (wt_rearm_index),
     .wt_rearm_slot          (wt_rearm_slot),
@@ -669,6 +684,8 @@ module ilex_bank
     .take_presence          (take_presence),
     .open_busy              (open_busy),
     .open_addr              (open_addr),
+    .slot_ways              (slot_ways),
+    .slot_lost              (slot_lost),
     .take                   (take),
     .take_slot              (take_slot),
     .job_alloc              (job_alloc),

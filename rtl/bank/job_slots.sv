@@ -41,7 +41,16 @@ module job_slots
 
   // line of the job that snoops every group of a poisoned set, which has no way to mark
   output logic                   open_busy,
-  output logic [LINE_ADDR_W-1:0] open_addr
+  output logic [LINE_ADDR_W-1:0] open_addr,
+
+  // jobs whose way a double error has poisoned
+  input  logic                   fix_valid,
+  input  logic [SET_W-1:0]       fix_set,
+  input  logic [WAYS-1:0]        fix_double,
+  input  logic [SET_W-1:0]       look_set,
+  output logic [WAYS-1:0]        look_ways,        // ways that live jobs of look_set own
+  input  logic [SET_W-1:0]       probe_set,
+  output logic                   probe_lost        // a job of probe_set has lost its way
 );
 
   localparam int SLOTS = JOBS_PER_BANK;
@@ -56,6 +65,7 @@ module job_slots
   logic [SLOTS-1:0]     keep_a_q;
   logic [STATE_W-1:0]   state_q    [SLOTS];
   logic [GROUPS-1:0]    presence_q [SLOTS];
+  logic [SLOTS-1:0]     lost;
   logic                 open_slot_valid;
   logic [SLOT_W-1:0]    open_slot;
 
@@ -112,17 +122,23 @@ module job_slots
     logic alloc_gclk;
     logic arrive_gclk;
 
+    logic poison_hit;
+
     assign alloc_hit  = alloc & (alloc_slot == SLOT_W'(s));
     assign arrive_hit = arrive & (arrive_slot == SLOT_W'(s));
     assign take_hit   = take & (take_slot == SLOT_W'(s));
+    assign poison_hit = fix_valid & busy[s] & write_q[s] & (set_q[s] == fix_set) & fix_double[way_q[s]];
 
+    // A poisoned way no longer shows its job as T, so the slot keeps that record until its completion update.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy[s]    <= 1'b0;
         pending[s] <= 1'b0;
+        lost[s]    <= 1'b0;
       end else begin
         busy[s]    <= (busy[s] & ~take_hit) | alloc_hit;
         pending[s] <= (pending[s] & ~take_hit) | (arrive_hit & busy[s]);
+        lost[s]    <= (lost[s] & ~take_hit & ~alloc_hit) | poison_hit;
       end
     end
 
@@ -201,6 +217,20 @@ module job_slots
   assign take_state    = state_q[take_slot];
   assign take_presence = presence_q[take_slot];
   assign busy_any      = |busy;
+
+  // LOST JOBS
+  always_comb begin
+    look_ways  = '0;
+    probe_lost = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (busy[i] & write_q[i] & (set_q[i] == look_set)) begin
+        look_ways[way_q[i]] = 1'b1;
+      end
+      if (lost[i] & (set_q[i] == probe_set)) begin
+        probe_lost = 1'b1;
+      end
+    end
+  end
 
   // OPEN LINE
   always_ff @(posedge clk) begin

@@ -274,15 +274,25 @@ module apb_regs
 
   always_ff @(posedge copy_gclk) begin
     if (!rst_n) begin
-      ctrl_enable <= 1'b0;
-      win_base    <= '0;
-      win_limit   <= '0;
-      inject      <= '0;
+      win_base  <= '0;
+      win_limit <= '0;
+      inject    <= '0;
     end else begin
+      win_base  <= next_base;
+      win_limit <= next_limit;
+      inject    <= next_inject;
+    end
+  end
+
+  // A core reset disables the core's window, so the copy's enable follows it down. Nothing commits while the core is
+  // not ready, and a request still held is answered first.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ctrl_enable <= 1'b0;
+    end else if (commit) begin
       ctrl_enable <= next_enable;
-      win_base    <= next_base;
-      win_limit   <= next_limit;
-      inject      <= next_inject;
+    end else if (!ready_sync && !req) begin
+      ctrl_enable <= 1'b0;
     end
   end
 
