@@ -44,6 +44,9 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+# The pins keep the places that the top's strip wiring was laid out against. Left to the pin placer, they follow
+# each netlist's placement, and after the bank's last RTL change 313 of 459 moved by more than 5 um.
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pin_positions.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(COMMON_DIR)/port_cells.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
