@@ -62,7 +62,8 @@ BIConflict is answered with BIConflictAck behind any Cmp already queued for the 
 Cmp, the device either queues the Cmp first (the read is ordered before the BISnp) or sends the ack first and holds the
 Cmp until the BIRsp (the read is ordered after). An RwD is written and answered with Cmp after a random delay. The
 device issues BISnps of every opcode, a share of them to lines that some group holds and the rest to lines of the
-address pool. Its ready outputs are drawn at random per
+address pool. A generated BISnp normally avoids a line that still has a BISnp outstanding, and the same-line stress
+lifts that rule so that several BISnps of a line meet in the slice. Its ready outputs are drawn at random per
 cycle, toggled every cycle, or held low for long stretches, as each run asks. A directed phase can also hold every MemRd unserved, so that the
 reads stay in the slice's trackers for as long as the phase needs, and can hold ``m2s_birsp_ready`` low.
 
@@ -73,10 +74,12 @@ Every message is checked as it crosses the pins:
 
 - Reads. Every accepted read gets exactly one ``hrsp_`` beat with its tag and group. It is rejected, with zero data and
   no MemRd, exactly when the window (as the core holds it), the group or the enable says so. The bench's copy of the
-  core's configuration takes the whole configuration at every completed configuration write and is cleared by a core
-  reset, also one that meets a write. A read accepted while a configuration write is in flight may go either way. A served read has had exactly one MemRd, with MetaValue A for
-  RdOwn and S for RdShared, is answered only after the device sent both its Cmp and its DRS, returns the DRS data, and
-  is exclusive only for a RdOwn completed with Cmp-E.
+  core's configuration takes the whole configuration at every completed configuration write (``INJECT`` included) and
+  is cleared by a core reset, also one that meets a write. A core reset also clears ``CTRL`` in the bench's copy of the
+  APB registers, so a later write of another register leaves the window off until ``CTRL`` is written. A read accepted
+  while a configuration write is in flight may go either way. A served read has had exactly one MemRd, with MetaValue A
+  for RdOwn and S for RdShared, is answered only after the device sent both its Cmp and its DRS, returns the DRS data,
+  and is exclusive only for a RdOwn completed with Cmp-E.
 - Order of reads. A MemRd comes only after every earlier read of its line has its ``hrsp_`` beat and its
   BIConflictAcks, and only after the line's dirty data and its Cmp have reached the device. Its tag names the bank of
   its address and is not reused while the device still owes it a Cmp, a DRS or an ack, nor before its response.
@@ -95,7 +98,9 @@ Every message is checked as it crosses the pins:
   the BISnp came in may still run when its BIRsp leaves, because the BIRsp can be decided before the job starts.
 - Snoops. A target vector is never empty, an id is not reused while its responses are due, SnpCur and SnpData come only
   for an outstanding BISnpCur or BISnpData of the line, and an eviction never snoops a line that has a read with its
-  MemRd out. Every RwD carries the dirty data of a response of its line, and its tag is not reused before its Cmp.
+  MemRd out. No snoop of a line names a group that an earlier job of the line still targets, where a job lasts until
+  its last response is transferred and its RwD, if any, has its Cmp. Every RwD carries the dirty data of a response of
+  its line, and its tag is not reused before its Cmp.
 - Handshakes. On every output channel a beat that waits for ready keeps valid high and its fields unchanged, and no
   valid beat carries unknown bits. No input ready and no output valid is seen from five edges after ``rst_n`` falls until
   256 edges after it rises. ``hreq_ready`` and ``s2m_bisnp_ready`` must then rise within 64 more cycles, and
@@ -129,6 +134,27 @@ Every message is checked as it crosses the pins:
   that the pair was waiting when ready rose, which is the case that the per-line order check of BISnps must judge.
 - Wait table. With every job slot of bank 0 held and seven BISnps from the queue waiting for a slot, a BISnp released by
   an early conflict waits in the last entry of the wait table and must still snoop the upgrading group.
+- BISnp order around a recall. Group 17 holds a line exclusive, and a BISnpCur snoops it with a 30 or 33 cycle answer.
+  A RdOwn of group 1, a BISnpCur and a BISnpData then wait behind that job, and three BISnpInvs arrive while the
+  RdOwn's recall runs, the last one in each cycle from 8 before to 14 after the recall's answer (46 arrival times).
+  Since the device holds the MemRd while BISnps of the line are outstanding, every waiting BISnp meets an early
+  conflict. The per-line order check judges the BIRsps.
+- BISnp streams. Sixty BISnpCur of an exclusive line, one every 7 cycles, with snoop answers drawn from 0 to 12 and
+  then 0 to 30 cycles, must each get BIRspE, in order. Thirty BISnps back to back, the three opcodes in turn, of a line
+  whose set has a poisoned way, with every snoop answered in the next cycle, must also be answered in order.
+- Early conflict with no target left. A RdShared or RdOwn of group 1 to a line that no group holds meets a BISnp that
+  is ordered before it, with the MemRd held at the device or served with its Cmp held behind the ack. Every opcode must
+  get BIRspI with no snoop, and a later BISnpInv must still snoop group 1.
+- Window after a core reset. The window is set to lines 0x1000 to 0x1FFF and enabled, and a core reset of 11 cycles
+  follows. ``CTRL`` must then read 0 and ``STATUS`` 0x3. A write of ``WIN_LIMIT_LO`` (0x3FFF), ``WIN_BASE_LO``,
+  ``WIN_BASE_HI``, ``WIN_LIMIT_HI`` or ``INJECT``, one after each of five resets, must leave the window bit clear and
+  a read inside the window rejected. A write of ``CTRL`` then serves the same read.
+- Double error under a live job. Group 13's RdOwn recalls a line that group 4 has modified in way 0 of an empty set of
+  bank 0, and the device holds the writeback's Cmp for 1,000 cycles. A double error is injected into that way, and the
+  set is then looked up by a RdShared of another line of the set or by a BISnpInv of the line. The line must not be
+  snooped again, and group 13's MemRd must not leave, before that Cmp. ``ECC_LOG`` must show the double error, and a
+  new line of the set must then be recalled from every other group, which shows that the way is still poisoned. The
+  lines are 0x0E840001FE and 0x0E840005FF in set 0x7F, and 0x0E840001FA in set 0x7E.
 - Registers. Reset values, read-back, ``pslverr`` on unmapped and misaligned offsets and on core registers during a
   core reset, writes to read-only registers that change nothing, the window bit of ``STATUS``, ``ECC_LOG`` and
   ``ECC_COUNTn``. The idle bit of ``STATUS`` is clear while one bank's BIRsps wait for ``m2s_birsp_ready`` and is set
@@ -182,7 +208,8 @@ Runs
        In the third, a second read of a line must send no MemRd while the first is held, with the first reads placed
        in ever higher entries (halves of the free entries, down to five a bank). Then every job slot of every bank
        holds a recall for an upgrade from S, and a BISnp released by an early conflict waits in the last entry of
-       bank 0's wait table while every job slot of the bank is held.
+       bank 0's wait table while every job slot of the bank is held. Last, early conflicts that leave no target, for
+       each opcode.
    * - ``+test=full_set``
      - A flush that starts while a snoop job holds the last line read into bank 0's full set 0 transient. ``STATUS``
        must show the flush running until the job completes, then idle, with no line of the set held. Then a full set
@@ -203,6 +230,9 @@ Runs
        Then a read into bank 0's poisoned set meets sixteen held snoops and must not recall before a slot frees.
        Last, for each way n of bank 0, a new line fills way n of set 200 + n, and a second group reads it again, each
        in the cycle after a single error in another way of the set. A BISnpInv of the line must snoop both groups.
+       Then the double error under a live job, and three rounds of random reads and BISnps on four lines of one set,
+       in banks 1, 2 and 3 in turn, with 60% of exclusive grants written, writeback Cmps 100 to 300 cycles late and
+       three double errors a round in the low ways of the set.
    * - ``+test=apb_regs``
      - Reset values, unmapped and misaligned offsets, writes to read-only registers, read-back, the window at its
        boundaries and disabled, BISnps outside the window, an APB reset alone and core registers during a core reset.
@@ -212,7 +242,7 @@ Runs
        each of up to 16 lines that were held at the reset must snoop nobody, because the directory clear leaves every
        line not present. Requests are held at the ports so they go in on the first ready edge. Last, three core resets
        at 0, 4 and 8 cycles after the BIRsp of a snoop job, while seven BISnps of its line replay from bank 0's wait
-       table, and no BIRsp may follow for them.
+       table, and no BIRsp may follow for them. Then the window after a core reset, with five more resets.
    * - ``+test=apb_reset_window``
      - APB reset alone in mid-traffic, then the window moved away from held lines, disabled and restored, with BISnps to
        held lines throughout.
@@ -227,10 +257,13 @@ Runs
        every bank. The line is held S or A, and the second BISnp is sent once the first one's snoop is out, so it waits
        for that job's completion update. The snoops of the line are answered 12 cycles late. ``m2s_birsp_ready`` is low
        from the first BISnp until 40, 50 or 60 cycles after the second, and two BISnps of other lines fill the port
-       register ahead of the pair. These are misses in each bank in turn, or snoop jobs.
+       register ahead of the pair. These are misses in each bank in turn, or snoop jobs. Then the BISnp order around a
+       recall and the BISnp streams.
    * - ``+test=random +seed=N``
      - Random knobs per seed: load, RdOwn share, dirty rate, pool size, bad groups, ack-first share, device delays and
-       ready rates, with long stalls on even seeds.
+       ready rates, with long stalls on even seeds. Then 2,500 cycles of same-line stress: random reads and up to twelve
+       BISnps at a time, several to one line, on 4 to 10 lines of set 0 of one bank, with snoop answers drawn from 0 to
+       30 cycles and ``m2s_birsp_ready`` high in 50% to 100% of cycles.
 
 The ``resets`` run is given ``+verilator+rand+reset+2`` and a seed so that the design starts from a random state. The
 four-state simulator starts it from unknown values instead. The bench is built with a time unit of 1 ns and a precision
@@ -312,6 +345,9 @@ Not checked
   covered too, because the bank's earlier BIRsps hold that queue or the ``m2s_birsp_`` port until its own arrives. The
   idle bit is therefore clear for it whether the bank counts it or not, and no run can tell the two apart.
 - Which way the LFSR picks as a victim among several eligible ones.
+- Which BISnp a snoop job answers when several BISnps of one line with the same opcode are outstanding. The bench
+  takes the oldest one without a job, which is right only while the slice keeps their order, so after an order fault
+  the completion check may judge a BISnp by the job of another.
 - Which invalid way a miss takes. The flush and ECC write phases aim at particular ways by assuming the lowest one,
   as this design does. With another choice they still check the same rules, on other ways.
 - Fairness among snoop jobs and between the completions of BISnps and of evictions. The interface notes bound the

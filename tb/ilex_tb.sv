@@ -332,6 +332,8 @@ module ilex_tb;
     rst_n        = 0;
     core_live    = 0;
     core_resets++;
+    // The APB side clears CTRL once it sees the core reset, so a later write of another register leaves the window off.
+    apb_ctrl     = 0;
     core_enable  = 0;
     core_base    = 0;
     core_limit   = 0;
@@ -453,7 +455,7 @@ module ilex_tb;
   // REGISTER ACCESS
   function automatic bit is_config(logic [11:0] addr);
     return addr == REG_CTRL || addr == REG_BASE_LOW || addr == REG_BASE_HIGH || addr == REG_LIMIT_LOW ||
-           addr == REG_LIMIT_HIGH;
+           addr == REG_LIMIT_HIGH || addr == REG_INJECT;
   endfunction
 
   function automatic void update_model(logic [11:0] addr, logic [31:0] data);
@@ -504,6 +506,7 @@ module ilex_tb;
 
     // A core reset during the transfer leaves the core's copy reset, whether it took the write first or not.
     if (core_resets != resets_before) begin
+      apb_ctrl    = 0;
       core_enable = 0;
       core_base   = 0;
       core_limit  = 0;
@@ -630,6 +633,8 @@ module ilex_tb;
       3: foreach (snoop_log[i])    if (snoop_log[i].addr == addr && snoop_log[i].cycle >= since) return snoop_log[i].cycle;
       4: foreach (memrd_log[i])    if (memrd_log[i].addr == addr && memrd_log[i].cycle >= since) return memrd_log[i].cycle;
       5: foreach (bisnp_log[i])    if (bisnp_log[i].addr == addr && bisnp_log[i].cycle >= since) return bisnp_log[i].cycle;
+      6: foreach (rwd_log[i])      if (rwd_log[i].addr == addr && rwd_log[i].cycle >= since) return rwd_log[i].cycle;
+      7: foreach (rwd_cmp_log[i])  if (rwd_cmp_log[i].addr == addr && rwd_cmp_log[i].cycle >= since) return rwd_cmp_log[i].cycle;
       default: ;
     endcase
     return -1;
@@ -641,8 +646,10 @@ module ilex_tb;
   localparam int LOG_SNOOP    = 3;
   localparam int LOG_MEMRD    = 4;
   localparam int LOG_BISNP    = 5;
+  localparam int LOG_RWD      = 6;
+  localparam int LOG_RWD_CMP  = 7;
 
-  string log_names [6] = '{"read response", "BIRsp", "BIConflict", "snoop", "MemRd", "BISnp"};
+  string log_names [8] = '{"read response", "BIRsp", "BIConflict", "snoop", "MemRd", "BISnp", "RwD", "RwD Cmp"};
 
   task automatic wait_log(int which, logic [LINE_ADDR_W-1:0] addr, longint since, int limit, string what,
                           output longint at);
@@ -675,6 +682,7 @@ module ilex_tb;
     hrsp_log.delete();
     memrd_log.delete();
     rwd_log.delete();
+    rwd_cmp_log.delete();
     bisnp_log.delete();
   endfunction
 
@@ -1330,7 +1338,58 @@ module ilex_tb;
     second_read_every_entry(depth);
     recall_every_slot();
     spare_table_entry();
+    early_conflict_alone();
     flush_and_idle("conflicts");
+  endtask
+
+  // EARLY CONFLICT WITH NO TARGET LEFT
+  // The reader is the only group named, and an early conflict leaves it out, so every opcode gets BIRspI at once. The
+  // device holds the MemRd, or serves it and holds the Cmp behind the ack.
+  task automatic early_conflict_alone();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    longint                 birsp_at;
+    int                     count;
+    count = 0;
+    for (int served = 0; served < 2; served++) begin
+      for (int opcode = 0; opcode < 3; opcode++) begin
+        for (int own = 0; own < 2; own++) begin
+          if (opcode == BISNP_INV && own == 1) continue;
+          addr = line_at(count % BANKS, 160 + count, 6);
+          count++;
+          line_serve_delay[addr] = served ? 0 : 150;
+          line_cmp_delay[addr]   = 100;
+          line_ack_first[addr]   = 1;
+          start = cycle;
+          read_line(1, own ? HREQ_RDOWN : HREQ_RDSHARED, addr);
+          wait_log(LOG_MEMRD, addr, start, 200, "early conflict alone", at);
+          wait_cycles(8);
+          send_bisnp(2'(opcode), addr, BIRSP_I);
+          wait_log(LOG_BIRSP, addr, start, 1000, "early conflict alone", birsp_at);
+          if (find_log(LOG_CONFLICT, addr, start) < 0 || find_log(LOG_HRSP, addr, start) >= 0) begin
+            fail("early conflict alone", $sformatf("BISnp of %h answered without an early conflict with the read", addr));
+          end
+          if (snoop_targets(addr, start, birsp_at) != 0) begin
+            fail("early conflict alone", $sformatf("BISnp of %h ordered before the read of group 1 snooped %h", addr,
+                                                   snoop_targets(addr, start, birsp_at)));
+          end
+          drain("early conflict alone");
+
+          // The entry stays as the read set it.
+          start = cycle;
+          send_bisnp(BISNP_INV, addr, BIRSP_I);
+          wait_log(LOG_BIRSP, addr, start, 1000, "early conflict alone", birsp_at);
+          if (!snoop_targets(addr, start, birsp_at)[1]) begin
+            fail("early conflict alone", $sformatf("group 1 lost its presence bit for %h after the early conflict", addr));
+          end
+          drain("early conflict alone");
+          line_serve_delay.delete(addr);
+          line_cmp_delay.delete(addr);
+          line_ack_first.delete(addr);
+        end
+      end
+    end
   endtask
 
   // EVERY TRACKER ENTRY
@@ -2251,7 +2310,140 @@ module ilex_tb;
       end
       drain("L1 write data");
     end
+    double_error_in_job();
+    double_error_traffic();
     flush_and_idle("ECC");
+  endtask
+
+  // DOUBLE ERROR IN THE WAY OF A LIVE JOB
+  // Group 13's RdOwn recalls a line that group 4 has modified, and the device holds the writeback's Cmp for 1,000
+  // cycles. A double error then poisons the line's way while its job waits for that Cmp, and the next lookup of the
+  // set is a read of another line or a BISnp of the line itself. No second snoop of the line and no MemRd of it may
+  // come before the Cmp, and the poisoned way must stay poisoned once the job has completed.
+  task automatic double_error_in_job();
+    logic [LINE_ADDR_W-1:0] first [2] = '{40'h0E_8400_01FE, 40'h0E_8400_01FA};
+    logic [LINE_ADDR_W-1:0] other;
+    logic [LINE_ADDR_W-1:0] fresh;
+    logic [31:0]            data;
+    longint                 start;
+    longint                 rwd_at;
+    longint                 cmp_at;
+    longint                 at;
+    int                     saved_min;
+    int                     saved_max;
+    other     = 40'h0E_8400_05FF;
+    saved_min = rwd_cmp_delay_min;
+    saved_max = rwd_cmp_delay_max;
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [7:0] set;
+      set = set_of(first[variant]);
+
+      // modified line, recalled with its writeback held
+      read_line(4, HREQ_RDOWN, first[variant]);
+      drain("double error in a job");
+      if (lines.exists(first[variant]) && lines[first[variant]].owner == 5) begin
+        lines[first[variant]].truth     = fresh_line(first[variant], 4);
+        lines[first[variant]].truth_set = 1;
+        lines[first[variant]].dirty     = 1;
+      end else begin
+        fail("double error in a job", $sformatf("group 4 was not granted %h exclusive", first[variant]));
+      end
+      rwd_cmp_delay_min = 1000;
+      rwd_cmp_delay_max = 1000;
+      start = cycle;
+      read_line(13, HREQ_RDOWN, first[variant]);
+      wait_log(LOG_RWD, first[variant], start, 300, "double error in a job", rwd_at);
+      rwd_cmp_delay_min = saved_min;
+      rwd_cmp_delay_max = saved_max;
+
+      // Misses take the lowest invalid way, so the line sits in way 0 of its empty set.
+      write_register(REG_INJECT, (32'(set) << 5) | (32'h1 << 13));
+      write_register(REG_CMD, 32'h2);
+      count_injects++;
+      wait_cycles(10);
+      if (variant == 0) begin
+        read_line(15, HREQ_RDSHARED, other);
+      end else begin
+        send_bisnp(BISNP_INV, first[variant], BIRSP_I);
+      end
+      drain("double error in a job", 3000);
+      cmp_at = find_log(LOG_RWD_CMP, first[variant], rwd_at);
+      at     = find_log(LOG_SNOOP, first[variant], rwd_at);
+      if (cmp_at < 0 || (at >= 0 && at < cmp_at)) begin
+        fail("double error in a job", $sformatf("%h snooped again at %0d, its recall's writeback Cmp came at %0d",
+                                                first[variant], at, cmp_at));
+      end
+      at = find_log(LOG_MEMRD, first[variant], rwd_at);
+      if (at < 0 || at < cmp_at) begin
+        fail("double error in a job", $sformatf("MemRd of %h for group 13 at %0d, its recall's writeback Cmp came at %0d",
+                                                first[variant], at, cmp_at));
+      end
+      read_register(REG_ECC_LOG, data);
+      if (data[0] != 1 || data[1] != 1 || data[3:2] != 0 || data[6:4] != 0 || data[14:7] != set) begin
+        fail("double error in a job", $sformatf("ECC_LOG %h after a double error in way 0 of set %h", data, set));
+      end
+
+      // way 0 still poisoned
+      fresh = line_at(0, set, 30);
+      start = cycle;
+      read_line(20, HREQ_RDSHARED, fresh);
+      wait_log(LOG_MEMRD, fresh, start, 500, "double error in a job", at);
+      if (snoop_targets(fresh, start, at) != ~(GROUPS'(1) << 20)) begin
+        fail("double error in a job", $sformatf("new line of set %h recalled from %h before its MemRd, so way 0 is no longer poisoned",
+                                                set, snoop_targets(fresh, start, at)));
+      end
+      drain("double error in a job");
+      send_bisnp(BISNP_INV, first[variant], BIRSP_I);
+      send_bisnp(BISNP_INV, fresh, BIRSP_I);
+      if (variant == 0) send_bisnp(BISNP_INV, other, BIRSP_I);
+      drain("double error in a job");
+    end
+  endtask
+
+  // DOUBLE ERRORS UNDER RANDOM TRAFFIC
+  // Four lines of one set take random reads and BISnps with slow writebacks. Misses take the lowest invalid way, so
+  // the lines sit in the low ways, and three double errors land there while jobs are likely to hold them. The snoop
+  // overlap and MemRd order checks judge every line. A BISnpInv of every held line then clears the lines that the
+  // poisoned ways lost, since the flush cannot snoop them.
+  task automatic double_error_traffic();
+    logic [LINE_ADDR_W-1:0] saved_base;
+    saved_base = pool_base;
+    for (int round = 0; round < 3; round++) begin
+      int bank;
+      int set;
+      bank = 1 + round % 3;
+      set  = 40 + 8 * round;
+      random_traffic();
+      pool_base         = saved_base + LINE_ADDR_W'(set << 2);
+      pool_bank         = bank;
+      pool_sets         = 1;
+      pool_tags         = 4;
+      own_percent       = 50;
+      write_percent     = 60;
+      bisnp_hit_percent = 80;
+      snoop_delay_max   = 20;
+      rwd_cmp_delay_min = 100;
+      rwd_cmp_delay_max = 300;
+      for (int k = 0; k < 3; k++) begin
+        wait_cycles(60 + pick(60));
+        write_register(REG_INJECT, 32'(bank) | (32'(pick(4)) << 2) | (32'(set) << 5) | (32'h1 << 13));
+        write_register(REG_CMD, 32'h2);
+        count_injects++;
+      end
+      wait_cycles(200);
+      drain("double errors in traffic", 6000);
+      foreach (lines[addr]) begin
+        if (line_held(addr)) send_bisnp(BISNP_INV, addr, BIRSP_I);
+      end
+      drain("double errors in traffic", 6000);
+    end
+    pool_base         = saved_base;
+    pool_bank         = -1;
+    snoop_delay_max   = 6;
+    rwd_cmp_delay_min = 1;
+    rwd_cmp_delay_max = 9;
+    write_percent     = 0;
+    drop_percent      = 0;
   endtask
 
   // TRAFFIC
@@ -2349,7 +2541,43 @@ module ilex_tb;
     wait_cycles(1500);
     drain("after the core reset");
     reset_during_replays();
+    window_after_core_reset();
     flush_and_idle("core reset");
+  endtask
+
+  // WINDOW AFTER A CORE RESET
+  // The APB copy keeps the window through a core reset, but CTRL must read 0 and a write of any other configuration
+  // register, which sends the whole configuration, must leave the window off until CTRL is written again.
+  task automatic window_after_core_reset();
+    logic [11:0]            offsets [5] = '{REG_LIMIT_LOW, REG_BASE_LOW, REG_BASE_HIGH, REG_LIMIT_HIGH, REG_INJECT};
+    logic [31:0]            values  [5] = '{32'h3FFF, 32'h1000, 32'h0, 32'h0, 32'h0};
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 at;
+    configure(40'h1000, 40'h1FFF, 1);
+    foreach (offsets[i]) begin
+      addr = offsets[i] == REG_LIMIT_LOW ? 40'h3800 : 40'h1800;
+      core_reset(11);
+      wait_ports_open();
+      check_register(REG_CTRL, 0, 32'h1, "CTRL after a core reset");
+      check_register(REG_STATUS, 32'h3, 32'hF, "STATUS after a core reset");
+
+      // write of another register
+      write_register(offsets[i], values[i]);
+      check_register(REG_STATUS, 32'h0, 32'h8, $sformatf("STATUS window bit after a core reset and a write to %h", offsets[i]));
+      start = cycle;
+      read_line(11, HREQ_RDSHARED, addr);
+      wait_log(LOG_HRSP, addr, start, 300, "window after a core reset", at);
+      drain("window after a core reset");
+
+      // CTRL turns it on
+      write_register(REG_CTRL, 1);
+      start = cycle;
+      read_line(12, HREQ_RDSHARED, addr);
+      wait_log(LOG_HRSP, addr, start, 300, "window after a new CTRL write", at);
+      drain("window after a new CTRL write");
+    end
+    configure(window_base, window_limit, 1);
   endtask
 
   // Seven BISnps of one line wait in the bank's wait table behind a snoop job, and the core reset comes while they
@@ -2685,6 +2913,96 @@ module ilex_tb;
     flush_and_idle("completion order");
     birsp_order_pairs();
     flush_and_idle("BIRsp order");
+    bisnp_order_recall();
+    bisnp_order_stream();
+    flush_and_idle("BISnp order");
+  endtask
+
+  // BISNP ORDER AROUND A RECALL
+  // Group 17 holds the line exclusive. A BISnpCur snoops it with a late answer, and a RdOwn of group 1 and two more
+  // BISnps wait behind that job. The RdOwn's recall then holds the line again while three BISnpInvs arrive, the last
+  // one in each cycle from 8 before to 14 after the recall's answer. The device holds the RdOwn's MemRd while BISnps
+  // of the line are outstanding, so every waiting BISnp meets an early conflict, and the BIRsps must still leave in
+  // arrival order.
+  task automatic bisnp_order_recall();
+    logic [LINE_ADDR_W-1:0] addr;
+    longint                 start;
+    longint                 snoop_at;
+    longint                 recall_at;
+    longint                 answer_at;
+    int                     count;
+    drop_percent  = 0;
+    write_percent = 0;
+    quiet_device();
+    write_register(REG_CTRL, 1);
+    for (int i = 0; i < 46; i++) read_line(17, HREQ_RDOWN, line_at(i % BANKS, 100 + i / BANKS, 80));
+    drain("BISnp order around a recall");
+    count = 0;
+    for (int delay = 30; delay <= 33; delay += 3) begin
+      for (int offset = -8; offset <= 14; offset++) begin
+        addr = line_at(count % BANKS, 100 + count / BANKS, 80);
+        count++;
+        line_snoop_delay[addr] = delay;
+
+        // first job and the waiters behind it
+        start = cycle;
+        send_bisnp(BISNP_CUR, addr, BIRSP_E);
+        wait_log(LOG_SNOOP, addr, start, 100, "BISnp order around a recall", snoop_at);
+        while (cycle < snoop_at + 7) @(posedge clk);
+        read_line(1, HREQ_RDOWN, addr);
+        wait_cycles(2);
+        send_bisnp(BISNP_CUR, addr);
+        wait_cycles(2);
+        send_bisnp(BISNP_DATA, addr);
+
+        // BISnps behind the recall
+        // The host drives the recall's answer delay + 1 cycles after the snoop beat, and the slice takes it one later.
+        wait_log(LOG_SNOOP, addr, snoop_at + 1, 300, "BISnp order around a recall", recall_at);
+        answer_at = recall_at + delay + 2;
+        wait_cycles(1);
+        send_bisnp(BISNP_INV, addr, BIRSP_I);
+        wait_cycles(1);
+        send_bisnp(BISNP_INV, addr, BIRSP_I);
+        while (cycle < answer_at + offset - 1) @(posedge clk);
+        send_bisnp(BISNP_INV, addr, BIRSP_I);
+        drain("BISnp order around a recall");
+        line_snoop_delay.delete(addr);
+      end
+    end
+  endtask
+
+  // BISNP STREAMS ON ONE LINE
+  // Sixty BISnpCur of a line held exclusive, one every 7 cycles, with the snoop answers spread over 0 to 12 and then
+  // 0 to 30 cycles, so that the line's jobs end at uneven times while later BISnps keep arriving. Then thirty BISnps
+  // back to back, the three opcodes in turn, of a line in a set with a poisoned way, answered in the next cycle. Once
+  // the line has left the directory, each of them snoops every group.
+  task automatic bisnp_order_stream();
+    logic [LINE_ADDR_W-1:0] addr;
+    int                     spread [2] = '{12, 30};
+    foreach (spread[i]) begin
+      addr = line_at(2 * i, 90, 81);
+      read_line(5 + i, HREQ_RDOWN, addr);
+      drain("BISnp stream");
+      snoop_delay_max = spread[i];
+      for (int k = 0; k < 60; k++) begin
+        send_bisnp(BISNP_CUR, addr, BIRSP_E);
+        wait_cycles(7);
+      end
+      drain("BISnp stream");
+    end
+    snoop_delay_max = 6;
+
+    // poisoned set
+    addr = line_at(1, 91, 81);
+    read_line(7, HREQ_RDOWN, addr);
+    drain("BISnp stream");
+    write_register(REG_INJECT, 32'h1 | (32'h5 << 2) | (32'(91) << 5) | (32'h1 << 13));
+    write_register(REG_CMD, 32'h2);
+    count_injects++;
+    line_snoop_delay[addr] = 0;
+    for (int k = 0; k < 30; k++) send_bisnp(2'(k % 3), addr);
+    drain("BISnp stream");
+    line_snoop_delay.delete(addr);
   endtask
 
   // TEST: RANDOM MIX
@@ -2713,6 +3031,34 @@ module ilex_tb;
     ready_percent  = '{100, 100, 100, 100, 100};
     drain("random");
     flush_and_idle("random");
+    same_line_stress();
+  endtask
+
+  // SAME-LINE STRESS
+  // A few lines of one set take random reads and BISnps, several BISnps of a line at a time, with snoop answers
+  // spread over 30 cycles. BIRsps of a line must keep their arrival order, and the watchdog catches a hang.
+  task automatic same_line_stress();
+    write_register(REG_CTRL, 1);
+    random_traffic();
+    pool_bank         = seed % BANKS;
+    pool_sets         = 1;
+    pool_tags         = 4 + pick(7);
+    own_percent       = 40;
+    reuse_percent     = 50;
+    write_percent     = 30;
+    read_percent      = 40;
+    bad_group_percent = 0;
+    bisnp_percent     = 25;
+    bisnp_hit_percent = 50;
+    bisnp_repeat      = 1;
+    bisnps_limit      = 12;
+    snoop_delay_max   = 30;
+    ready_percent[4]  = 50 + pick(51);
+    wait_cycles(2500);
+    drain("same-line stress", 8000);
+    bisnp_repeat     = 0;
+    ready_percent[4] = 100;
+    flush_and_idle("same-line stress");
   endtask
 
   // RUN

@@ -427,7 +427,7 @@ module ilex_tb_device
         aimed = bisnp_aimed && pick_held(addr);
         if (!aimed) addr = pool_line();
       end
-      if (bisnp_order.exists(addr)) continue;
+      if (bisnp_order.exists(addr) && !bisnp_repeat) continue;
       request          = '{default: 0};
       request.addr     = addr;
       request.opcode   = 2'(pick(3));
@@ -525,6 +525,7 @@ module ilex_tb_device
       default: begin
         int job;
         job = tag % JOBS;
+        rwd_cmp_log.push_back('{cycle, job, rwd_jobs[job].addr, 0});
         rwd_jobs[job].busy = 0;
         lines[rwd_jobs[job].addr].rwd_open--;
       end

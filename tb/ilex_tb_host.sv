@@ -297,13 +297,14 @@ module ilex_tb_host
 
   // A snoop is taken to answer the oldest outstanding BISnp of its line that calls for its opcode
   // and has no job yet. Any other snoop is an eviction or a recall.
-  function automatic void new_job(int id, logic [LINE_ADDR_W-1:0] addr, bit [1:0] opcode, int responses);
+  function automatic void new_job(int id, logic [LINE_ADDR_W-1:0] addr, bit [1:0] opcode, logic [GROUPS-1:0] target);
     jobs[id]           = '{default: 0};
     jobs[id].used      = 1;
     jobs[id].addr      = addr;
     jobs[id].start     = cycle;
     jobs[id].opcode    = opcode;
-    jobs[id].responses = responses;
+    jobs[id].target    = target;
+    jobs[id].responses = $countones(target);
     jobs[id].bisnp     = -1;
     if (bisnp_order.exists(addr)) begin
       for (int i = 0; i < bisnp_order[addr].size(); i++) begin
@@ -331,7 +332,20 @@ module ilex_tb_host
       fail("snp_req", $sformatf("snoop id %0d reused while its last job still has %s", id,
                                 jobs[id].responses != 0 ? "responses due" : "a writeback open"));
     end
-    new_job(id, addr, opcode, $countones(target));
+    // A job of a line ends with its last response and its writeback's Cmp, and no other job of the line may snoop
+    // the same groups before that.
+    for (int other = 0; other < JOBS; other++) begin
+      if (other != int'(id) && jobs[other].used && jobs[other].addr == addr && (jobs[other].target & target) != 0 &&
+          (jobs[other].responses != 0 || jobs[other].dirty_open != 0 || rwd_jobs[other].busy)) begin
+        string left;
+        if (jobs[other].responses != 0) left = "responses due";
+        else if (jobs[other].dirty_open != 0) left = "dirty data to write back";
+        else left = "its RwD's Cmp to come";
+        fail("snoop overlap", $sformatf("snoop %0d of %h to %h while job %0d of the line, to %h, still has %s", id, addr,
+                                        target, other, jobs[other].target, left));
+      end
+    end
+    new_job(id, addr, opcode, target);
     case (opcode)
       SNP_CUR: begin
         if (!bisnp_waiting(addr, BISNP_CUR)) begin

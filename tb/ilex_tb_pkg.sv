@@ -319,6 +319,7 @@ package ilex_tb_pkg;
     bit [LINE_ADDR_W-1:0] addr;
     longint               start;
     bit [1:0]             opcode;
+    bit [GROUPS-1:0]      target;
     int                   responses;     // not yet transferred
     int                   dirty_open;    // dirty responses without their RwD
     int                   bisnp;         // BISnp it answers, -1 for an eviction or recall
@@ -348,6 +349,7 @@ package ilex_tb_pkg;
   message_log_t hrsp_log [$];
   message_log_t memrd_log [$];
   message_log_t rwd_log [$];
+  message_log_t rwd_cmp_log [$];
   message_log_t bisnp_log [$];
 
   // COUNTS
@@ -428,6 +430,7 @@ package ilex_tb_pkg;
   int bisnp_percent     = 30;
   int bisnp_hit_percent = 50;       // BISnps aimed at lines that a group holds
   int bisnps_limit      = 2000;
+  bit bisnp_repeat      = 0;        // generated BISnps may meet earlier ones of their line
 
   // The ports keep the order of arrival, so generated requests can take the banks in turn to keep every bank busy.
   bit rotate_banks      = 0;
