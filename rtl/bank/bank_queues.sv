@@ -347,7 +347,7 @@ module bank_queues
   // The tracker's replays need a cycle in its payload file, so the register waits empty for them.
   assign load_free    = ~rq_valid & ~fetch_inflight;
   assign fetch_enable = load_free;
-  assign table_load   = load_free & ~fetch_start & (|table_ready);
+  assign table_load   = load_free & ~fetch_start & (|loadable);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
