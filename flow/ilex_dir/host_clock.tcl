@@ -768,7 +768,9 @@ proc ilex_trim_host_hold {window_ps setup_margin_ps hold_floor_ps max_trims} {
       if {![get_property $pin is_port] && [get_property $pin direction] eq "output" && $previous ne ""} {
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
+        # Port cells are kept as they are (dont_touch).
         if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && ![string match SDF* $master]
+            && ![[$block findInst [get_full_name $cell]] isDoNotTouch]
             && [lsearch -exact $swapped [get_full_name $cell]] < 0
             && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
           lappend gates [list [expr {$arrival - $previous}] [get_full_name $cell] ${stem}SL]
