@@ -458,7 +458,7 @@ that replace them, over the starting utilization and the core height, rounded up
      - Derivation
      - Result
    * - Bank
-     - 13,994.5 um2 / 0.63 / 204.12 um = 108.82 um, rounded to 108.864 um, plus 2 x 1.08 um
+     - 13,965.1 um2 / 0.63 / 204.12 um = 108.59 um, rounded to 108.864 um, plus 2 x 1.08 um
      - 111.024 x 206.28 um
    * - Snoop engine
      - 8,372.1 um2 / 0.64 / 204.12 um = 64.09 um, rounded to 64.368 um, plus 2 x 1.08 um
