@@ -575,6 +575,99 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      - pass
      - 14,357 um2
 
+   * - ``ilex_bank_route_4``
+     - bank
+     - routed on the repaired RTL at 62%: 112.752 um wide, 134 router violations at the register file's pins (failed)
+     - +37.0 (repair)
+     -
+     - +11.4
+     -
+     - 134 (20 shorts)
+     - 13,994.5 um2 at the floorplan
+   * - ``ilex_bank_route_5``
+     - bank
+     - final at 63%, 111.024 um wide; pins placed anew; whole sign-off ``ilex_bank_signoff_6`` PASS (+37.0, +11.1)
+     - +33.8 (flow)
+     - 0
+     - +11.3
+     -
+     - 0 router violations
+     - 13,994.5 um2 at the floorplan
+   * - ``ilex_dir_route_16``
+     - top
+     - on ``ilex_bank_route_5`` (16a), ``_6`` (16b) and ``_7`` (16c): moved bank pins, then setup missed (failed)
+     - -449.1, -217.2, -309.3 (global route); 16c routed -173.4
+     -
+     - -37.1, -193.9, -10.1
+     -
+     - 3,283 (16a); 0 (16c)
+     -
+   * - ``ilex_bank_route_6``
+     - bank
+     - final, pins fixed to the places of the bank before the repairs (RTL before the wait table's load fix)
+     - +40.7 (flow)
+     - 0
+     - +11.0
+     -
+     - 0 router violations
+     -
+   * - ``bench_four_faults``
+     - top
+     - bench phases for the four RTL faults: each fails before the repairs; all twelve runs pass after the load fix
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ilex_bank_route_7``
+     - bank
+     - final on the present RTL, pins fixed
+     - +38.2 (flow)
+     - 0
+     - +11.4
+     -
+     - 0 router violations
+     - 13,965.1 um2 at the floorplan
+   * - ``ilex_bank_signoff_7``
+     - bank
+     - whole sign-off of ``ilex_bank_route_7``, SIGNOFF PASS, 27 passed
+     - 37.6
+     -
+     - 11.3
+     -
+     - pass
+     - 9,206.0 um2
+   * - ``ilex_snoop_signoff_7``
+     - snoop engine
+     - whole sign-off with the bench's new phases, SIGNOFF PASS, 27 passed (``ilex_snoop_signoff_6`` before them, the
+       same figures)
+     - 31.4
+     -
+     - 12.5
+     -
+     - pass
+     - 6,093.3 um2
+   * - ``ilex_dir_route_17``
+     - top
+     - final on ``ilex_bank_route_7``, host hold trim mended: setup missed
+     - -173.5 (flow), -173.0 (flat)
+     - -16,517
+     - +10.0
+     -
+     - 0 router violations
+     - 14,555 um2
+   * - ``ilex_dir_signoff_9``
+     - top
+     - whole sign-off of ``ilex_dir_route_17``, SIGNOFF FAIL: 26 passed; slack, clocks (port skew) and levels failed
+       (levels passes run alone after the partitions' runs)
+     - -168.3
+     - -12,560
+     - 6.8
+     -
+     - pass
+     - 14,555 um2
+
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
 first whole sign-off run in ``ilex_dir_signoff_1``, all at 86 tracker entries. At the frozen RTL:
@@ -594,6 +687,9 @@ equivalence in two steps in ``equivalence_top``. The bank's third skew attempt, 
 ``strip_second_stage`` and ``bench_birsp_order``. With the BIRsp order fix in the RTL and the banks' and host port
 registers' clock set against the slice's mean: ``ilex_dir_route_15`` (with its two trials and the own checks on it)
 and the whole sign-off in ``ilex_dir_signoff_7``, which failed only the levels check; the partitions' and the top's
-whole sign-offs run again on the present GDS files, all three SIGNOFF PASS, in ``ilex_dir_signoff_8``.
+whole sign-offs run again on the present GDS files, all three SIGNOFF PASS, in ``ilex_dir_signoff_8``. With the four
+RTL repairs: the bench's phases in ``bench_four_faults``, the bank in ``ilex_bank_route_4`` to ``ilex_bank_route_7``, the
+top in ``ilex_dir_route_16`` (failed) and ``ilex_dir_route_17`` (setup missed), and the whole sign-offs in
+``ilex_dir_signoff_9`` (``ilex_bank_signoff_7`` and ``ilex_snoop_signoff_7`` pass, the top fails).
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.

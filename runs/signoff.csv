@@ -1,35 +1,35 @@
 name,figure,value
 ilex_bank,bench_bisnp_miss_latency_cycles,9
-ilex_bank,bench_ops_per_cycle,1.983
-ilex_bank,cell_area_um2,9062.48
+ilex_bank,bench_ops_per_cycle,1.99
+ilex_bank,cell_area_um2,9206.03
 ilex_bank,core_area_um2,22221.3
 ilex_bank,die_area_um2,22902
 ilex_bank,excepted_endpoints,0
 ilex_bank,exceptions,2
-ilex_bank,hold_slack_ns,0.011429
+ilex_bank,hold_slack_ns,0.01132
 ilex_bank,period_ns,0.952
-ilex_bank,power_mw,73.3814
-ilex_bank,setup_slack_ns,0.023629
-ilex_bank,synth_cells,46490
-ilex_bank,timed_endpoints,46484
-ilex_bank,wire_length_um,523360
+ilex_bank,power_mw,73.3659
+ilex_bank,setup_slack_ns,0.037627
+ilex_bank,synth_cells,48329
+ilex_bank,timed_endpoints,46840
+ilex_bank,wire_length_um,519859
 ilex_dir,bench_bisnp_miss_latency_cycles,9
-ilex_dir,bench_ops_per_cycle,1.983
-ilex_dir,cell_area_um2,14357.5
+ilex_dir,bench_ops_per_cycle,1.99
+ilex_dir,cell_area_um2,14555.4
 ilex_dir,core_area_um2,169432
 ilex_dir,die_area_um2,169432
 ilex_dir,excepted_endpoints,676
 ilex_dir,exceptions,14
-ilex_dir,hold_slack_ns,0.005312
+ilex_dir,hold_slack_ns,0.006803
 ilex_dir,max_delays_ns,0.952
 ilex_dir,period_ns,0.952
-ilex_dir,power_mw,331.062
-ilex_dir,setup_slack_ns,0.004067
-ilex_dir,synth_cells,38460
+ilex_dir,power_mw,308.749
+ilex_dir,setup_slack_ns,-0.168311
+ilex_dir,synth_cells,38659
 ilex_dir,timed_endpoints,90132
-ilex_dir,wire_length_um,1.67834e+06
+ilex_dir,wire_length_um,1.69999e+06
 ilex_snoop,bench_bisnp_miss_latency_cycles,9
-ilex_snoop,bench_ops_per_cycle,1.983
+ilex_snoop,bench_ops_per_cycle,1.99
 ilex_snoop,cell_area_um2,6093.32
 ilex_snoop,core_area_um2,13138.8
 ilex_snoop,die_area_um2,13723.4
@@ -37,7 +37,7 @@ ilex_snoop,excepted_endpoints,0
 ilex_snoop,exceptions,2
 ilex_snoop,hold_slack_ns,0.012507
 ilex_snoop,period_ns,0.952
-ilex_snoop,power_mw,21.6624
+ilex_snoop,power_mw,21.6716
 ilex_snoop,setup_slack_ns,0.031402
 ilex_snoop,synth_cells,25289
 ilex_snoop,timed_endpoints,42186
