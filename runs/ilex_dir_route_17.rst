@@ -42,5 +42,8 @@ buffers across the strip (``ilex_dir_route_16`` has the analysis). The host hold
      - 1,678,340 um (sign-off)
      - 1,699,988 um (router)
 
+The test command on a clean clone with an empty home (``.ci/run``, 37 minutes) ended ``23 passed, 0 failed`` with
+``slack_top`` open as listed, and rebuilt a final DEF of the top identical to this run's, byte for byte.
+
 Not done: no change that we could justify closed the gap in the time of this round. The top stays open
 (``slack_top`` in ``signoff/pending``), and its whole sign-off is ``ilex_dir_signoff_9``.
