@@ -31,8 +31,10 @@ foreach way [macros_of fakeram_256x64] {
 }
 
 # TRACKER PAYLOAD
-# The register file stands on the port edge in the middle, with the tracker around it.
+# The register file stands in the middle, 20 rows (5.4 um) above the port edge, with the tracker around it. Its
+# lowest pin (rdata_out[0]) lies in its corner, 0.024 um from its own VSS pin on M4. On the port edge, with the
+# M4 wires of the output port cells beside it, the router left a short to VSS on that pin in three layouts.
 set payload [lindex [macros_of fakeregfile_128x64] 0]
 set width [expr {double([[$payload getMaster] getWidth]) / $dbu}]
-place_macro_at $payload [expr {($core_left + $core_right - $width) / 2}] $core_bottom R0
+place_macro_at $payload [expr {($core_left + $core_right - $width) / 2}] [expr {$core_bottom + 5.4}] R0
 reserve_hold_band $payload left
