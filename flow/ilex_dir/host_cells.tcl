@@ -9,9 +9,14 @@
 # hrsp_ pins, or other such cells, and at most one of its inputs comes from elsewhere. Clock nets are left
 # alone. An adopted cell outside the region is set on its nearest edge, and legalization then spreads the
 # adopted cells inside it.
+# The repeaters that adoption sets onto a region's edge stand there on one spot: each such run then loses all
+# its buffers but the last (buffer_runs.tcl).
+source $::env(ILEX_FLOW)/buffer_runs.tcl
+
 proc adopt_port_cells {} {
   adopt_group_cells host_port_registers {hreq_* hrsp_*}
   adopt_group_cells cxl_port_registers {m2s_* s2m_*}
+  ilex_collapse_buffer_runs
 }
 
 proc port_in {name patterns} {

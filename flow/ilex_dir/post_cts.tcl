@@ -11,7 +11,10 @@ read_sdc $::env(ILEX_FLOW)/flow.sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The first setup repair strings repeaters into the regions too: they join them before the next repairs.
 repair_timing_helper -setup
+source $::env(ILEX_FLOW)/host_cells.tcl
+adopt_port_cells
 
 # Setup repair leaves some long nets over the slew limits (the partitions' inputs among them).
 repair_design_helper
