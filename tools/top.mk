@@ -20,7 +20,8 @@ ORFS_BASE_ilex_dir = cd $(BUILD_ilex_dir) && nice make --no-print-directory -f $
 	OPENROAD_EXE=$(LAYPNR) ILEX_BANK_VIEWS=$(BANK_VIEWS) ILEX_SNOOP_VIEWS=$(SNOOP_VIEWS) \
 	LEVEL_FUNC_SDC=$(ILEX_ROOT)/constraints/ilex_dir.func.sdc \
 	-o $(RESULTS_ilex_dir)/1_2_yosys.v -o $(RESULTS_ilex_dir)/1_2_yosys.sdc
-ORFS_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(THREADS_ilex_dir)
+# Before the first repair of the placement, laypnr's noise cures are turned off (hooks/noise_cures.tcl).
+ORFS_ilex_dir = $(ORFS_BASE_ilex_dir) NUM_CORES=$(THREADS_ilex_dir) PRE_RESIZE_TCL=$(ILEX_ROOT)/tools/hooks/noise_cures.tcl
 # The routed top gets the same repair on extracted parasitics as the partitions (tools/hooks/route_repair.tcl).
 # On the crowded routes of the first floorplans every round of it was undone; with the host port's logic in its
 # region the top routes clean in under two minutes, and the repair is back.
@@ -63,7 +64,7 @@ ROUTE_ONLY_ilex_dir := $(addprefix $(ILEX_ROOT)/flow/ilex_dir/,clock_slew.tcl ho
 	pre_global_route.tcl partition_clocks.tcl)
 PLACE_FILES_ilex_dir := $(filter-out $(ROUTE_ONLY_ilex_dir),$(wildcard $(ILEX_ROOT)/flow/ilex_dir/*)) \
 	$(filter-out $(ILEX_ROOT)/flow/common/route_%,$(wildcard $(ILEX_ROOT)/flow/common/*)) \
-	$(ILEX_ROOT)/constraints/ilex_dir.func.sdc
+	$(ILEX_ROOT)/constraints/ilex_dir.func.sdc $(ILEX_ROOT)/tools/hooks/noise_cures.tcl
 
 $(BUILD_ilex_dir)/place.key: FORCE $(BUILD_ilex_dir)/synth.v
 	$(call update_key,$@,$(BUILD_ilex_dir)/synth.v $(PLACE_FILES_ilex_dir))
