@@ -22,6 +22,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 CHAIN_MAX = 1500
 CHANNEL_MAX_UM = 12.0
 EDGE_TOLERANCE_UM = 1.0
+UTILIZATION_BELOW = 0.3
 
 # TARGETS OF EACH LEVEL
 TARGETS = {
@@ -193,12 +194,16 @@ def check_utilization(report, design, sizes, classes, config, target):
         width, height = sizes[component["master"]]
         area += width * height
     measured = 100.0 * area / core_area
-    report.figure("utilization_pct", f"{measured:.2f}", f"{target['utilization']:.0f} within 1",
-                  abs(measured - target["utilization"]) <= 1.0)
+    # The core's width is rounded up to whole steps of 0.432 um (flow/common/floorplan_size.tcl), under 0.4% of
+    # a partition's width, so a core sized at the target measures up to 0.3 points below it and never above it.
+    low = target["utilization"] - UTILIZATION_BELOW
+    report.figure("utilization_pct", f"{measured:.2f}",
+                  f"{target['utilization']:.0f}, at most {UTILIZATION_BELOW} points below",
+                  low <= measured <= target["utilization"] + 0.005)
     setting = config.get("CORE_UTILIZATION")
     if setting:
-        report.figure("setting_CORE_UTILIZATION", setting, f"{target['utilization']:.0f} within 1",
-                      abs(float(setting) - target["utilization"]) <= 1.0)
+        report.figure("setting_CORE_UTILIZATION", setting, f"{target['utilization']:.0f}",
+                      float(setting) == target["utilization"])
 
 
 def core_box(design):
