@@ -477,6 +477,11 @@ that replace them, over the starting utilization and the core height, rounded up
      - height less the row
      - 84.78 um
 
+The bank's core is sized at 63%, not at the 62% that the requirements set: the RTL repairs of the wait table's
+order, the early-conflict answer and jobs whose way a double error poisoned added 206 um2 of cells (13,965.1 against
+13,758.9 um2), and at 62% the width rounds up to 112.752 um, which widens the row and the outline by 6.9 um. It
+measures 62.90%, a miss that the pending list carries as ``utilization_ilex_bank``.
+
 Since the row sets the height, the strip is 24 um taller than its wires first needed, and the port columns are 15.0 um
 wide on each side of the row. The bank's figure is that of its floorplan at 84 entries with the wait-table fix, and
 the row, height and outline follow from it by the top's floorplan script; the top was not floorplanned at 84 entries
@@ -486,8 +491,9 @@ Partitions and strip
 ~~~~~~~~~~~~~~~~~~~~
 
 - Bank. The eight ways stand in two columns of four, the west column in MY and the east one in R0, so that both face a
-  central logic region. The tracker, its register file and the queues sit in the south band along the port edge. The
-  tracker takes about 2,750 um2 at 84 entries.
+  central logic region. The tracker, its register file and the queues sit in the south band along the port edge, the
+  register file 5.4 um above it, clear of the port cells' wires at its lowest pin. The tracker takes about 2,750 um2 at
+  84 entries.
 - Snoop engine. Its two SRAMs are stacked and face the logic. ``snp_`` ports come straight from the east edge.
 - Strip, at least 60 um. About 1,500 wires cross its middle, 1,084 of them in the two 512-bit buses. M4 (48 nm pitch)
   and M6 (64 nm) give 1,250 and 937 tracks over 60 um. We keep about 85% after the power via stacks, about 1,850, so the
@@ -785,6 +791,8 @@ delay, counted from the mean arrival at the bank's registers:
   leaves the bank 732 ps from a flop's clock to its pin, 623 ps after the flop's own clock-to-output.
 - Minimum delays are zero on both sides, since the strip flops are balanced to the partitions' insertion. Hold across
   the boundary is closed in flat timing at SS and FF in all four placements.
+- The bank's layout asks 60% of the period on its ``sj_``, ``mr_`` and ``br_`` outputs, whose channels cross the strip
+  to registers up to 450 um away; sign-off holds the bank to the 20% above.
 
 The snoop engine takes the same budgets on its strip ports. Its ``snp_`` port flops stand at its east edge, so its
 ``snp_`` ports carry the top's 475 ps, 25 ps for the top's port buffer and wire, and the same 120 ps of skew, 620 ps
