@@ -144,5 +144,5 @@ the slack and routing gates of every level pass.
 Skew within the banks is worse than before. In flat timing the banks' registers span 64.4 ps (429.3 to 493.7 ps at
 bank 0) and their macros' clock pins stand at 354.5 to 382.6 ps, the register file's first: all ten are clocked ahead
 of the registers. Timed in the bank alone, the paths from the ways' read data into registers keep 36.3 to 55.5 ps of
-slack and those into the ways' and the register file's inputs 34.0 to 65.7 ps, so each macro clock could take the 7
-to 36 ps of delay that brings it to within 106.6 ps of the latest register; no such layout was built in this round.
+slack and those into the ways' and the register file's inputs 34.0 to 65.7 ps, so each macro clock could take the 5
+to 33 ps of delay that brings it to within 106.6 ps of the latest register; no such layout was built in this round.
