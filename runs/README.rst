@@ -667,6 +667,44 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 14,555 um2
+   * - ``ilex_bank_route_8``
+     - bank
+     - final, the strip outputs laid out at 60% of the cycle, the register file 5.4 um above the port edge (trials a
+       to d left a short on its lowest pin)
+     - +34.0 (flow)
+     - 0
+     - +11.7
+     -
+     - 0 router violations
+     - 13,965.1 um2 at the floorplan
+   * - ``ilex_bank_signoff_8``
+     - bank
+     - whole sign-off of ``ilex_bank_route_8``, SIGNOFF PASS, 27 passed
+     - 37.4
+     -
+     - 11.3
+     -
+     - pass
+     - 9,187.0 um2
+   * - ``ilex_dir_route_18``
+     - top
+     - final on ``ilex_bank_route_8``, stacked repeaters out, no crosstalk buffering (trials a to g at global
+       routing)
+     - +4.3 (flow), +2.8 (flat)
+     - 0
+     - +10.5
+     -
+     - 0 router violations
+     - 12,009.2 um2
+   * - ``ilex_dir_signoff_10``
+     - top
+     - whole sign-off of ``ilex_dir_route_18``, SIGNOFF PASS, 29 passed (``ilex_bank_signoff_8`` before it)
+     - 6.7
+     - 0
+     - 10.3
+     -
+     - pass
+     - 12,009.2 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -690,6 +728,10 @@ and the whole sign-off in ``ilex_dir_signoff_7``, which failed only the levels c
 whole sign-offs run again on the present GDS files, all three SIGNOFF PASS, in ``ilex_dir_signoff_8``. With the four
 RTL repairs: the bench's phases in ``bench_four_faults``, the bank in ``ilex_bank_route_4`` to ``ilex_bank_route_7``, the
 top in ``ilex_dir_route_16`` (failed) and ``ilex_dir_route_17`` (setup missed), and the whole sign-offs in
-``ilex_dir_signoff_9`` (``ilex_bank_signoff_7`` and ``ilex_snoop_signoff_7`` pass, the top fails).
+``ilex_dir_signoff_9`` (``ilex_bank_signoff_7`` and ``ilex_snoop_signoff_7`` pass, the top fails). With the bank's strip
+outputs laid out early, the top's stacked repeaters taken out and no crosstalk buffering: the bank in
+``ilex_bank_route_8``, the top in ``ilex_dir_route_18`` (with its trials and the own checks on it), the whole sign-offs
+in ``ilex_dir_signoff_10`` (``ilex_bank_signoff_8`` and ``ilex_dir_signoff_10`` pass), and a trial of the bank's macro
+clocks in ``bank_macro_window_3``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.

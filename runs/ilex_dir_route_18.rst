@@ -1,5 +1,5 @@
-Top on the bank with early strip outputs, without stacked repeaters and noise cures
-===================================================================================
+Top on the bank with early strip outputs, without stacked repeaters or crosstalk buffering
+==========================================================================================
 
 ``make final-ilex_dir`` on the views of ``ilex_bank_route_8`` and of the snoop engine of ``ilex_snoop_signoff_7``.
 Setup and hold close in the flow's extracted report and in flat timing across the levels.
@@ -30,10 +30,10 @@ Changes
 - ``flow/ilex_dir/buffer_runs.tcl``, called after each adoption (``host_cells.tcl``) and after the first setup repair
   behind the tree (``post_cts.tcl``): every buffer of a run that stands within 3 um of the next, each driving only
   the next, is taken out but the run's last. Hold buffers, clock nets, dont-touch cells and nets with a pin stay. In
-  this run it took out 1,596 buffers after global placement, 763 after the first repair, 375 and 1,029 behind the
-  tree and 9 at global routing.
-- ``tools/hooks/noise_cures.tcl`` turns the noise cures off before the first repair of the placement. At global
-  routing the repair then inserted 2,357 buffers in 1,828 nets.
+  this run it took out 1,596 buffers after global placement, 763 after the first repair, 9 and 375 behind the
+  tree, and 1,029 and 32 at global routing.
+- ``tools/hooks/noise_cures.tcl`` turns that buffering against switching neighbours off before the first repair of
+  the placement. At global routing the repair then inserted 2,357 buffers in 1,828 nets.
 
 Trials
 ------
@@ -70,7 +70,7 @@ figures are the flow's reports behind the tree (``cts_report.log``) and at globa
      - -103.1, -4,372
      - stopped for trial f
    * - f (this run)
-     - a, the noise cures off, ``ilex_bank_route_8``
+     - a, no buffering against switching neighbours, ``ilex_bank_route_8``
      - -81.9, -3,208
      - -37.3, +8.4, -381
    * - g
