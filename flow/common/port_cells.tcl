@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set margin [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
 
-# The payload register file stands on the bank's bottom row. With the cells of the pins in front of it set
-# beside it, the router left spacing faults and a short at its lowest pins. A bottom pin within 15 um of a
+# The payload register file stands 5.4 um above the bank's bottom row. With the cells of the pins in front of
+# it set beside it, the router left spacing faults and a short at its lowest pins. A bottom pin within 15 um of a
 # macro sends its cell 15 um above the macro instead, and its wire crosses the macro above the layers that
 # it blocks. Other pins near a macro keep their cells where global placement put them.
 set macros {}
