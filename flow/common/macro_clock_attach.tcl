@@ -145,12 +145,13 @@ proc balance_macro_clocks {band rounds} {
   }
 }
 
-# WINDOW BELOW THE LATEST REGISTER (ILEX_MACRO_CLOCKS = skew_window)
-# A second way, for trial runs: the pins aim at a window that opens the skew limit less a margin before the
-# latest register clock pin, as early as the skew limit lets them be. A copy that comes after the window moves
-# up one level; a pin that comes before it gets one more buffer of its driver's master in series. In the
-# bank it met the skew limit (54 ps routed) but its SRAM read paths into the tracker's clock gates missed
-# setup by 15.5 ps, so the flow keeps the earliest pin as its target (run bank_macro_window).
+# WINDOW BELOW THE LATEST REGISTER (ILEX_MACRO_CLOCKS = skew_window: the bank)
+# The macro clock pins aim at a window that opens a given depth, less a margin, before the latest register clock
+# pin, as early as that depth lets them be. A copy that comes after the window moves up one level; a pin that
+# comes before it gets one more buffer of its driver's master in series. The bank takes a depth of 100 ps: with
+# 60 ps it met the partition's skew limit (54 ps routed) but its SRAM read paths into the tracker's clock gates
+# missed setup by 15.5 ps (run bank_macro_window); with 100 ps its setup held (+25.4 ps in the flow) and the
+# slice built on it met the top's and the hierarchy's skew limits (run bank_macro_window_3).
 proc register_clock_arrivals {} {
   set macro_pins {}
   foreach entry $::macro_clock_pins {
@@ -175,13 +176,13 @@ proc register_clock_arrivals {} {
   return [list [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
 }
 
-proc balance_macro_clocks_window {skew_limit margin width rounds} {
+proc balance_macro_clocks_window {depth margin width rounds} {
   set block [ord::get_db_block]
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     lassign [register_clock_arrivals] earliest mean latest
-    set low [expr {$latest - $skew_limit + $margin}]
+    set low [expr {$latest - $depth + $margin}]
     set high [expr {$low + $width}]
     puts "Round $round: registers' clock arrivals [format %.1f $earliest] to [format %.1f $latest] ps, macro window [format %.1f $low] to [format %.1f $high] ps"
     set moved 0

@@ -57,8 +57,10 @@ if {[info exists ::env(ILEX_MACRO_CLOCKS)] && $::env(ILEX_MACRO_CLOCKS) eq "skew
   puts "Clock gates given the SLVT cell: [llength $faster], with a buffer below: $delayed"
 }
 
+# The bank's macro clocks go into a window 100 ps below its latest register; the snoop engine's are balanced among
+# themselves (flow/common/macro_clock_attach.tcl).
 if {[info exists ::env(ILEX_MACRO_CLOCKS)] && $::env(ILEX_MACRO_CLOCKS) in {skew_window skew_window_fast_gates}} {
-  balance_macro_clocks_window 60 3 22 8
+  balance_macro_clocks_window 100 3 22 8
 } else {
   balance_macro_clocks 25 3
 }

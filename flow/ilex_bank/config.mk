@@ -54,6 +54,8 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 # CLOCK TREE
 export PRE_CTS_TCL = $(COMMON_DIR)/macro_clock_detach.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+# The macro clock pins stand in a window 100 ps below the latest register (flow/common/post_cts.tcl).
+export ILEX_MACRO_CLOCKS = skew_window
 export SKIP_CTS_REPAIR_TIMING = 1
 # CTS_ARGS replaces the flow's other tree settings, the buffer list included. With BUFx16f at the top
 # and no BUFx4, the bank's tree came to 272 to 290 ps and 18 ps of skew, against 301 to 335 ps with BUFx4.
