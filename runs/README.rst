@@ -705,6 +705,55 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 12,009.2 um2
+   * - ``ilex_bank_route_9``
+     - bank
+     - final, the macro clock pins in a window 100 ps below the latest register (the setting of the trial in
+       ``bank_macro_window_3``)
+     - +25.4 (flow)
+     - 0
+     - +11.3
+     -
+     - 0 router violations
+     - 13,965.1 um2 at the floorplan
+   * - ``ilex_bank_signoff_9``
+     - bank
+     - whole sign-off of ``ilex_bank_route_9``, SIGNOFF PASS, 27 passed (in ``ilex_dir_signoff_11``)
+     - 29.1
+     -
+     - 10.9
+     -
+     - pass
+     - 9,297.5 um2
+   * - ``ilex_snoop_signoff_8``
+     - snoop engine
+     - whole sign-off of the snoop engine rebuilt from the checkout (final DEF as in ``ilex_snoop_signoff_7``),
+       SIGNOFF PASS, 27 passed (in ``ilex_dir_signoff_11``)
+     - 31.4
+     -
+     - 12.5
+     -
+     - pass
+     - 6,093.3 um2
+   * - ``ilex_dir_route_19``
+     - top
+     - final on ``ilex_bank_route_9``, routed repair 20 ps under the slew limit; clock insertion and the top's and the
+       hierarchy's skews met
+     - +8.4 (flow), +6.6 (flat)
+     - 0
+     - +11.3
+     -
+     - 0 router violations
+     - 11,916.7 um2
+   * - ``ilex_dir_signoff_11``
+     - top
+     - whole sign-off of ``ilex_dir_route_19``, SIGNOFF PASS, 29 passed (``ilex_bank_signoff_9`` and
+       ``ilex_snoop_signoff_8`` before it)
+     - 9.8
+     - 0
+     - 8.8
+     -
+     - pass
+     - 11,916.7 um2
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -732,6 +781,8 @@ top in ``ilex_dir_route_16`` (failed) and ``ilex_dir_route_17`` (setup missed), 
 outputs laid out early, the top's stacked repeaters taken out and no crosstalk buffering: the bank in
 ``ilex_bank_route_8``, the top in ``ilex_dir_route_18`` (with its trials and the own checks on it), the whole sign-offs
 in ``ilex_dir_signoff_10`` (``ilex_bank_signoff_8`` and ``ilex_dir_signoff_10`` pass), and a trial of the bank's macro
-clocks in ``bank_macro_window_3``.
+clocks in ``bank_macro_window_3``. With the bank's macro clocks in a 100 ps window and the top's routed repair under a
+slew margin: the bank in ``ilex_bank_route_9``, the top in ``ilex_dir_route_19`` (with the own checks on it), and the
+whole sign-offs of all three levels in ``ilex_dir_signoff_11``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.

@@ -92,3 +92,6 @@ Not done: the slew miss was not mended, so the top has no passing sign-off on th
 ``ilex_bank_route_8`` and ``ilex_dir_route_18`` stay the present ones. Mending that pin (an ECO on the routed top, or
 a slew margin in the top's repair) and signing off again is the next step for ``clock_skew/u_bank*`` in
 ``signoff/pending``; with it the top's and the slice's skews would meet their limits as well.
+
+Later: this bank became ``ilex_bank_route_9``, and the top on it, with its routed repair 20 ps under the slew limit,
+``ilex_dir_route_19``; both pass sign-off in ``ilex_dir_signoff_11``.
