@@ -568,8 +568,10 @@ Skew must stay under 60 ps within a partition and under 120 ps across the hierar
 - 20 ps for derate between the branches.
 
 The top's own flops are delayed to the partitions' total insertion, at most 580 ps. A bank's ten macro clock pins hang
-on its register tree beside the tracker flops, not on a separate macro tree, so that the ways, the register file and the
-tracker see one arrival.
+on its register tree beside the tracker flops, not on a separate macro tree. The layout clocks them ahead of the
+bank's registers, in a window 75 to 97 ps below the latest register, since the ways' read paths into the tracker's
+clock gates need the earlier clock; the skew within a bank then misses the 60 ps, a miss that the pending list
+carries as ``clock_skew/u_bank*``.
 
 Port registers are held to 30 ps of the mean arrival. This matters most at the host ports, whose 300 ps margin (below)
 sets setup on one side and hold on the other. A late input flop gains setup and loses hold, and a late output flop loses
