@@ -21,16 +21,14 @@ flow's extraction put 42 pins between 300 and 320 ps (the worst 319.7 ps), sign-
 repair stops at the limit as it reads it, and the two extractions differ by up to 7% on single nets.
 
 Change: ``tools/hooks/route_repair_top.tcl`` sets ``set_max_transition 300 [current_design]`` ahead of the routed
-repair. Its first round found 624 pins over 300 ps and buffered 619 nets; its second kept 19 pins; the third ended
-with none over.
+repair. Its first round found 624 pins over 300 ps and buffered 619 nets, and ended at -34.8 ps of setup (TNS
+-117.3 ps) with 18 pins at or over a limit; the second ended at +6.6 ps with one, and the third at +6.6 ps with none
+(hold +10.0 to +10.1 ps throughout).
 
 Lines from the flow's logs::
 
    behind the tree:   worst slack max -75.9, worst slack min 5.1
    global routing:    worst slack max -123.0, worst slack min -1.0, tns max -2611.4
-   [INFO RCX-0911] Round 1 kept: setup slack -34.780, total -117.326, hold slack 10.009, pins at or over limits 18.
-   [INFO RCX-0911] Round 2 kept: setup slack 6.597, total 0.000, hold slack 10.141, pins at or over limits 1.
-   [INFO RCX-0911] Round 3 kept: setup slack 6.597, total 0.000, hold slack 10.141, pins at or over limits 0.
    [INFO DRT-0199]   Number of violations = 0.
    worst slack max 8.4
    worst slack min 11.3
