@@ -127,6 +127,12 @@ Every message is checked as it crosses the pins:
 - Completion order. With every job slot of bank 3 busy and ``m2s_birsp_ready`` high in one cycle of ten, a finished
   BISnp job (its last answer transferred) may be passed by at most 28 BIRsps of other jobs of the bank. The bound is
   ours: one round of the other fifteen slots and the BIRsps already on their way.
+- Host reads and BISnps in turn. For each bank in turn, sixteen read misses and sixteen BISnp misses of the bank, in
+  sets that the two kinds don't share, are offered together, so both of the bank's queues hold work through the burst.
+  Since the bank takes host reads and BISnps in turn, neither kind may run ahead of the other at the pins: before the
+  k-th BIRsp of the burst at most k + 3 of its MemRds may have left, and before its k-th MemRd at most k + 3 of its
+  BIRsps. The bound of three is ours and allows for the two paths' latencies. A bank that always served one of the
+  queues first would put 15 or 16 of one kind ahead of the other.
 - BIRsp order on one line. Two BISnpInvs of a held line are answered while ``m2s_birsp_ready`` is low, the first by
   its snoop job and the second after that job's completion update. Two BISnps of other lines fill the port register
   first, so the pair waits in the return queues. Both of the pair's BIRsps must leave within six cycles of ready
@@ -191,8 +197,8 @@ Runs
    * - ``+test=bisnp_latency``
      - One BISnp miss of each opcode in each bank on an idle slice. Prints ``FIGURE bisnp_miss_latency_cycles``. Then,
        for each bank in turn, six BISnp misses with ``m2s_birsp_ready`` held low and the idle bit read before and
-       after their BIRsps. Last, with ``clk`` at 40 ns, a ``STATUS`` read at each of twelve offsets from a BISnp miss
-       in each bank.
+       after their BIRsps. Then, with ``clk`` at 40 ns, a ``STATUS`` read at each of twelve offsets from a BISnp miss
+       in each bank. Last, host reads and BISnps in turn in each bank, and a flush.
    * - ``+test=conflicts``
      - Cmp before and after BIConflictAck with the DRS later than both, a BISnp during a long ``hrsp_`` stall before
        and after the Cmp and between the Cmp and the DRS, DRS ahead of Cmp under tag reuse, an ack later than the

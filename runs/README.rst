@@ -754,6 +754,16 @@ otherwise, and figures that rest on a partition abstract or on the typical-only 
      -
      - pass
      - 11,916.7 um2
+   * - ``bench_turn``
+     - top, bank
+     - bench phase of host reads and BISnps in turn: fails on the turn held either way, at 84 and 24 entries; function
+       checks pass with the figures of ``ilex_dir_signoff_11``
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the first full pass: ``routing_first`` (every routing run above), ``signoff_partitions``, ``fix_function``,
 ``flat_timing_final``, ``own_checks_final``, ``route_gate_check`` and the counts in ``tracker_depth``, and the top's
@@ -783,6 +793,7 @@ outputs laid out early, the top's stacked repeaters taken out and no crosstalk b
 in ``ilex_dir_signoff_10`` (``ilex_bank_signoff_8`` and ``ilex_dir_signoff_10`` pass), and a trial of the bank's macro
 clocks in ``bank_macro_window_3``. With the bank's macro clocks in a 100 ps window and the top's routed repair under a
 slew margin: the bank in ``ilex_bank_route_9``, the top in ``ilex_dir_route_19`` (with the own checks on it), and the
-whole sign-offs of all three levels in ``ilex_dir_signoff_11``.
+whole sign-offs of all three levels in ``ilex_dir_signoff_11``. The bench's phase of host reads and BISnps in turn,
+with sign-off's function checks on it, is ``bench_turn``.
 
 ``signoff.csv`` is written by ``signoff run --record`` at the end of each whole run, one row a figure.

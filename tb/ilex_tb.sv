@@ -830,6 +830,72 @@ module ilex_tb;
     flush_and_idle("registers");
   endtask
 
+  // HOST READS AND BISNPS IN TURN
+  // Sixteen read misses and sixteen BISnp misses of one bank are offered together, in sets that neither kind shares
+  // with the other, so both of the bank's queues hold work until the burst is through. The bank takes host reads and
+  // BISnps in turn (Ilex-DIR specification, Bank pipeline), so at the pins neither kind runs ahead of the other by
+  // more than the two paths' latencies allow: before the k-th BIRsp of the burst at most k + TURN_LEAD of its MemRds
+  // are out, and before its k-th MemRd at most k + TURN_LEAD of its BIRsps. TURN_LEAD is the bench's own bound. A bank
+  // that always served one of the two queues first would put 15 or 16 of one kind ahead of the other.
+  localparam int TURN_BURST = 16;
+  localparam int TURN_LEAD  = 3;
+
+  function automatic int count_before(longint times [$], longint limit);
+    int count;
+    count = 0;
+    foreach (times[i]) if (times[i] < limit) count++;
+    return count;
+  endfunction
+
+  task automatic reads_and_bisnps_in_turn(int bank);
+    logic [LINE_ADDR_W-1:0] read_addr  [TURN_BURST];
+    logic [LINE_ADDR_W-1:0] bisnp_addr [TURN_BURST];
+    longint                 memrd_at [$];
+    longint                 birsp_at [$];
+    longint                 start;
+    longint                 at;
+    int                     lead_memrd;
+    int                     lead_birsp;
+    start = cycle;
+    for (int k = 0; k < TURN_BURST; k++) begin
+      read_addr[k]  = line_at(bank, 140 + k, 40 + bank);
+      bisnp_addr[k] = line_at(bank, 180 + k, 40 + bank);
+      read_line(k, HREQ_RDSHARED, read_addr[k]);
+      send_bisnp(BISNP_INV, bisnp_addr[k], BIRSP_I);
+    end
+    drain($sformatf("reads and BISnps in turn, bank %0d", bank));
+    for (int k = 0; k < TURN_BURST; k++) begin
+      at = find_log(LOG_MEMRD, read_addr[k], start);
+      if (at < 0) fail("turn", $sformatf("bank %0d: no MemRd for the read miss of %h", bank, read_addr[k]));
+      else memrd_at.push_back(at);
+      at = find_log(LOG_BIRSP, bisnp_addr[k], start);
+      if (at < 0) fail("turn", $sformatf("bank %0d: no BIRsp for the BISnp miss of %h", bank, bisnp_addr[k]));
+      else birsp_at.push_back(at);
+    end
+    if (memrd_at.size() != TURN_BURST || birsp_at.size() != TURN_BURST) return;
+    memrd_at.sort();
+    birsp_at.sort();
+    lead_memrd = 0;
+    lead_birsp = 0;
+    for (int k = 0; k < TURN_BURST; k++) begin
+      int ahead;
+      ahead = count_before(memrd_at, birsp_at[k]) - k;
+      if (ahead > lead_memrd) lead_memrd = ahead;
+      ahead = count_before(birsp_at, memrd_at[k]) - k;
+      if (ahead > lead_birsp) lead_birsp = ahead;
+    end
+    $display("turn bank %0d: MemRds ahead of BIRsps by at most %0d, BIRsps ahead of MemRds by at most %0d", bank,
+             lead_memrd, lead_birsp);
+    if (lead_memrd > TURN_LEAD) begin
+      fail("turn", $sformatf("bank %0d: %0d more of the burst's MemRds than its BIRsps out at once, limit %0d; BISnps wait behind host reads",
+                             bank, lead_memrd, TURN_LEAD));
+    end
+    if (lead_birsp > TURN_LEAD) begin
+      fail("turn", $sformatf("bank %0d: %0d more of the burst's BIRsps than its MemRds out at once, limit %0d; host reads wait behind BISnps",
+                             bank, lead_birsp, TURN_LEAD));
+    end
+  endtask
+
   // TEST: UNCONTENDED BISNP MISS
   task automatic test_bisnp_latency();
     int  worst;
@@ -905,6 +971,13 @@ module ilex_tb;
       end
     end
     period_ns = saved_period;
+
+    // host reads and BISnps in turn; the reads leave their lines in the directory, so a flush ends the test
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_cycles(30);
+      reads_and_bisnps_in_turn(bank);
+    end
+    flush_and_idle("reads and BISnps in turn");
   endtask
 
   // OPERATION COUNTERS
