@@ -84,3 +84,8 @@ lock,design,bench,coverage,mutants -j 4``, the two levels side by side:
 The figures and survivors are those of ``ilex_dir_signoff_11``; the runs took longer there than the 46 s and 52 s of
 that run with the two levels' benches sharing the cores. Each run ended ``SIGNOFF PARTIAL``, as a run of some checks
 does; the whole sign-off was not run again, since the RTL and the layouts did not change.
+
+The test command on a clean clone of commit b946003, which adds the phase (``.ci/run`` with an empty home and an empty
+build folder, alone on the machine), ended ``23 passed, 0 failed`` with ``utilization_ilex_bank`` open as listed, in
+41 minutes. Its top function step passed with bench 16 of 16 items in 274 s, coverage in 356 s and mutants in
+1,475 s, beside the layout of all three levels.
